@@ -844,8 +844,9 @@ below. The resulting figures are in the README and the runs/ records.
      - Derivation
      - Value
    * - Tile cell area
-     - Synthesized area with every flop counted as its scan flop, plus 5% for
-       the buffer trees, port buffers and taps that layout adds
+     - Synthesized area with every flop counted as its scan flop, plus 9% for
+       the buffer trees, port buffers, taps, clock tree and hold buffers that
+       layout adds
      -
    * - Tile core
      - Cell area / 0.68 at 1.2:1, long side along the spine, on whole rows

@@ -48,7 +48,8 @@ TILE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
               DONT_USE_CELLS="$(KIT_DONT_USE)" \
               -o $(CURDIR)/$(TILE_NETLIST) -o $(CURDIR)/$(TILE_RESULTS)/1_2_yosys.sdc
 
-.PHONY: tile-synth tile-floorplan tile-place tile-abstract tile-picture tile-check tile-early
+.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route tile-final tile-gds
+.PHONY: tile-abstract tile-picture tile-check tile-early
 
 # ---------------------------------------------------------------------------
 # Synthesis
@@ -93,7 +94,7 @@ tile-place: $(TILE_RESULTS)/3_3_place_gp.odb.def $(TILE_RESULTS)/3_place.odb.def
             $(TILE_WORK)/lpm_tile_paths.txt tile-picture
 
 $(eval $(call stage_stamp,tile_place,$(TILE_RESULTS)/2_floorplan.odb $(TILE_SDC) $(TILE_CONFIG) \
-                          flow/place_repair.tcl, \
+                          flow/place_repair.tcl flow/scan_stitch.tcl, \
                           $(KIT_SETTINGS)))
 
 $(TILE_RESULTS)/3_place.odb $(TILE_RESULTS)/3_3_place_gp.odb &: $(call stamp,tile_place)
@@ -106,12 +107,66 @@ $(TILE_WORK)/lpm_tile_paths.txt: $(call stamp,tile_paths)
 	  REPORT_STAGE=3_place REPORT_FILE=$(CURDIR)/$@
 
 # ---------------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------------
+TILE_ROUTE_CONFIG := flow/tile/route.mk
+
+tile-cts: $(TILE_RESULTS)/4_cts.odb
+
+$(eval $(call stage_stamp,tile_cts,$(TILE_RESULTS)/3_place.odb $(TILE_SDC) $(TILE_ROUTE_CONFIG) \
+                          tools/layout.mk flow/tile/pre_cts.tcl flow/tile/post_cts.tcl, \
+                          $(KIT_SETTINGS)))
+
+$(TILE_RESULTS)/4_cts.odb: $(call stamp,tile_cts)
+	$(TILE_FLOW) do-cts
+
+# ---------------------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------------------
+# Global routing is judged on its own (overflow, slack) before the
+# detailed router starts from its guides.
+tile-grt: $(TILE_RESULTS)/5_1_grt.odb
+tile-route: $(TILE_RESULTS)/5_route.odb
+
+$(eval $(call stage_stamp,tile_grt,$(TILE_RESULTS)/4_cts.odb $(TILE_SDC) $(TILE_ROUTE_CONFIG), \
+                          $(KIT_SETTINGS)))
+
+$(TILE_RESULTS)/5_1_grt.odb: $(call stamp,tile_grt)
+	$(TILE_FLOW) do-5_1_grt
+
+$(eval $(call stage_stamp,tile_route,$(TILE_RESULTS)/5_1_grt.odb $(TILE_ROUTE_CONFIG), \
+                          $(KIT_SETTINGS)))
+
+$(TILE_RESULTS)/5_route.odb: $(call stamp,tile_route)
+	$(TILE_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# ---------------------------------------------------------------------------
+# Final database, timing of each corner and GDS
+# ---------------------------------------------------------------------------
+tile-final: $(TILE_RESULTS)/6_final.odb.def tile-routed-picture
+tile-gds: $(TILE_RESULTS)/6_final.gds
+
+$(eval $(call stage_stamp,tile_final,$(TILE_RESULTS)/5_route.odb $(TILE_SDC) $(TILE_ROUTE_CONFIG) \
+                          flow/tile/final_timing.tcl, \
+                          $(KIT_SETTINGS)))
+
+$(TILE_RESULTS)/6_final.odb: $(call stamp,tile_final)
+	$(TILE_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	grep -E "^(worst slack|tns) (max|min)" $(TILE_WORK)/logs/asap7/lpm_tile/base/6_report.log
+
+$(eval $(call stage_stamp,tile_gds,$(TILE_RESULTS)/6_final.odb $(TILE_CONFIG) $(TILE_ROUTE_CONFIG), \
+                          $(KIT_SETTINGS)))
+
+$(TILE_RESULTS)/6_final.gds: $(call stamp,tile_gds)
+	$(TILE_FLOW) do-gds
+
+# ---------------------------------------------------------------------------
 # Abstract: LEF and a timing view of each corner
 # ---------------------------------------------------------------------------
 # Each view is written in a session of its own with one corner loaded,
 # since with both loaded the fast view takes the slow clock-to-output. The
 # constraints leave out the driving cell, whose delay would enter every arc.
-TILE_ABSTRACT_STAGE ?= 3_place
+TILE_ABSTRACT_STAGE ?= 6_final
 TILE_LEF            ?= $(TILE_RESULTS)/lpm_tile.lef
 TILE_SLOW_LIB       ?= $(TILE_RESULTS)/lpm_tile_slow.lib
 TILE_TYPICAL_LIB    ?= $(TILE_RESULTS)/lpm_tile_typical.lib
@@ -139,7 +194,7 @@ $(TILE_LEF) $(TILE_SLOW_LIB) $(TILE_TYPICAL_LIB) $(TILE_FAST_LIB) &: $(call stam
 # ---------------------------------------------------------------------------
 # The hand-off netlist, and a copy without the scan outputs that the
 # equivalence check reads. The stage moves on as the flow grows.
-TILE_LAST_STAGE   ?= 3_place
+TILE_LAST_STAGE   ?= 6_final
 TILE_FINAL_NETLIST = $(TILE_WORK)/lpm_tile.v
 TILE_EQUIV_NETLIST = $(TILE_WORK)/lpm_tile_equiv.v
 
@@ -173,6 +228,18 @@ runs/lpm_tile_placed.png: $(call stamp,tile_picture)
 	LEFS="$(KIT_TECH_LEF) $(KIT_CELL_LEFS)" PICTURE_DEF=$(abspath $(TILE_RESULTS)/3_place.odb.def) \
 	PICTURE_FILE=$(abspath $@) PICTURE_GROUPS="$(foreach engine,$(shell seq 0 19),g_engine??$(engine)??.*)" \
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -no_init flow/picture.tcl
+	test -s $@
+
+# The routed tile, signal wires shown
+.PHONY: tile-routed-picture
+tile-routed-picture: runs/lpm_tile_routed.png
+
+$(eval $(call stage_stamp,tile_routed_picture,$(TILE_RESULTS)/6_final.odb.def flow/picture.tcl))
+
+runs/lpm_tile_routed.png: $(call stamp,tile_routed_picture)
+	rm -f $@
+	LEFS="$(KIT_TECH_LEF) $(KIT_CELL_LEFS)" PICTURE_DEF=$(abspath $(TILE_RESULTS)/6_final.odb.def) \
+	PICTURE_FILE=$(abspath $@) QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -no_init flow/picture.tcl
 	test -s $@
 
 tile-check: $(TILE_RESULTS)/3_place.odb.def

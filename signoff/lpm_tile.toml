@@ -6,7 +6,8 @@ design  = "designs/lpm_tile.json"
 
 [files]
 synth = "build/tile/synth/lpm_tile.v"
-def   = "build/tile/results/asap7/lpm_tile/base/3_place.odb.def"
+def   = "build/tile/results/asap7/lpm_tile/base/6_final.odb.def"
+gds   = "build/tile/results/asap7/lpm_tile/base/6_final.gds"
 
 # ---------------------------------------------------------------------------
 # Modes

@@ -30,13 +30,14 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)
 # ---------------------------------------------------------------------------
 # Floorplan
 # ---------------------------------------------------------------------------
-# The core holds the placed cells at 68%, 1.2:1 with its long side along
-# the spine. Their area is the synthesized one with scan flops, plus the 5%
-# that placement adds (buffer trees that synthesis leaves to layout, port
-# buffers and taps). Ports on M5 at the south edge, clear of the corners by
+# The core holds the final cells at 68%, 1.2:1 with its long side along
+# the spine. Their area is the synthesized one with scan flops, plus the 9%
+# that layout adds (buffer trees that synthesis leaves to layout, port
+# buffers, taps, the clock tree and hold buffers). With 5% the routed tile
+# came to 70.3%. Ports on M5 at the south edge, clear of the corners by
 # 2 um, in groups from west to east with clk at the middle.
 export TILE_UTILIZATION   = 68
-export TILE_LAYOUT_GROWTH = 5
+export TILE_LAYOUT_GROWTH = 9
 export TILE_ASPECT        = 1.2
 export TILE_MARGIN        = 1.08
 export TILE_PIN_LAYER     = M5
@@ -60,10 +61,14 @@ export MAX_ROUTING_LAYER     = M6
 export PLACE_DENSITY_LB_ADDON = 0.10
 export POST_RESIZE_TCL        = $(PROJECT_DIR)/flow/place_repair.tcl
 
+# Scan chains, one for each scan_in port, stitched once the flops are
+# placed. The stock placement ahead of port placement is skipped, because
+# FLOORPLAN_DEF places the ports, so the chains follow the main placement.
+export POST_GLOBAL_PLACE_TCL  = $(PROJECT_DIR)/flow/scan_stitch.tcl
+export SCAN_REPORT            = $(WORK_HOME)/lpm_tile_scan_chains.txt
+
 # ---------------------------------------------------------------------------
-# Clock tree
+# Clock tree, routing and finishing
 # ---------------------------------------------------------------------------
-# Port budgets count from the tree's mean arrival, so timing is repaired
-# only after the SDC has been read again with the tree built.
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL           = $(TILE_FLOW_DIR)/post_cts.tcl
+# Kept apart, so that a change there leaves the floorplan and placement
+include $(TILE_FLOW_DIR)/route.mk
