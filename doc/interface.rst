@@ -591,9 +591,10 @@ listed below. Where the order is free, the bitmap is the same either way.
      - The write is done, and the bank serves no read that cycle. The read
        waits in its port queue and is granted in a later cycle, so the refill
        is late and never refused. A read of an unwritten word cannot occur,
-       because a row is dispatched only when its bytes are written. A page is
-       written again only after its last read has been granted, and the
-       macro has sampled that read's address by then.
+       because a row is dispatched only after the writer has taken its bytes,
+       and each write reaches its bank one cycle after the writer's register.
+       A page is written again only after its last read has been granted,
+       and the macro has sampled that read's address by then.
    * - Two tile reads on one row bank
      - One is granted each cycle, by rotating priority among the ports. The
        order is free.

@@ -285,13 +285,18 @@ every stage is registered on both sides of the tile boundary.
      - Spine input register
      - top
      - beside the tile port
-   * - 4 to 7
-     - Four pad registers in the request path
+   * - 4 to 6
+     - Three pad registers in the request path
      - top
      - spine, where the wires need them
+   * - 7
+     - Bank access registers (read address and enable, or the input write),
+       after the request queue and bank arbitration in the same cycle
+     - top
+     - bank channel
    * - 8
-     - SRAM address and enable, sampled by the macro, after the request
-       queue bypass and bank arbitration in the same cycle
+     - SRAM address, enable and write data, sampled by the macro from the
+       access registers
      - top
      - bank
    * - 9
@@ -318,6 +323,28 @@ n + 8 when the port's request queue is empty and the bank is free. A busy
 tile arbiter, a queue wait or a bank conflict can only delay a word. The word
 that ends a page carries the number of the next page in the chain back to the
 engine.
+
+The SRAM pins are driven only from the access registers beside each bank, so
+the arbitration of cycle 7 ends in registers and not at the macro. The input
+write is registered there too, one cycle after the writer's register, so each
+bank arbiter sees the write of the next SRAM cycle and excludes that bank's
+reads. A write still lands long before any read of its word, because the word
+is read only for a row dispatched after the writer counted the beat, and the
+request then passes the tile and the spine's registers.
+
+A grant reaches its port through one register per port (``taken``), so the
+granted request is still the head of the queue in the next cycle and the port
+offers the entry behind it instead. The grant therefore loads no queue logic,
+and each port keeps the bank of both possible offers decoded in registers of
+its own, so the loop from the ports through the bank arbiters and back holds
+one multiplexer ahead of the arbiters. The credit (``rdreq_credit``) and the
+page release leave one cycle after the grant, from the head that was granted.
+A port serves its requests in the order they arrived.
+
+Each bank carries the port that it reads for (its owner) in registers beside
+the bank, from the grant through the SRAM read to the select. The owner is
+held in four copies, one for each 32-bit slice of the word, so that no select
+register drives more than 32 gates.
 
 3.5 Reorder and retirement
 --------------------------
@@ -509,6 +536,11 @@ has no scan flop with an asynchronous reset. In ``test_mode`` the synchronizer
 is bypassed and ``rst`` follows the ``rst_n`` pin. ``tap_trst_n`` resets the
 TAP asynchronously, and five TMS highs reset it as well.
 
+Two more synchronizers, one beside each stream's pins, hold ``tready`` and
+``tvalid`` low from the instant ``rst_n`` falls, before the registered reset
+reaches the port registers. They take no test-mode bypass, so ``rst_n``
+reaches a stream pin only through a flop's set arc.
+
 A reset of clk alone clears the datapath, the pattern, the error flags and
 the MBIST engine, and leaves the TAP as it was. ``tap_trst_n`` alone resets
 the TAP and leaves traffic and a running MBIST test as they were. No port
@@ -574,9 +606,9 @@ The spine has three parts, which are listed west to east below.
      - The four reorder banks, retirement, output registers, MBIST, TAP
 
 Each pair of row banks has its pin edges facing a shared 10 um channel, one
-bank R0 and the other MY, and the channel holds the banks' write registers,
-data registers and hold buffers. The crossbar runs in bands 26 um high above
-and below the banks and over them on M5 to M7.
+bank R0 and the other MY, and the channel holds the banks' access registers,
+owner and data registers and hold buffers. The crossbar runs in bands 26 um
+high above and below the banks and over them on M5 to M7.
 
 7.3 Layers
 ----------

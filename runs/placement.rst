@@ -56,12 +56,194 @@ the crossbar:
 The select path is almost all wire: about 250 ps of buffers after the
 16-to-1 select, because each port's data register sits between sixteen
 banks spread over 350 um of spine. Across nine placements of nearly the
-same netlist the worst path moved between -38 and -102 ps. The target of
--34 ps is not met at the top; the next step is a crossbar change that moves
-one of the four request pad stages to the data return, so that the select
-is split at the banks, keeping the round trip at exactly 12 cycles.
+same netlist the worst path moved between -38 and -102 ps, so the target of
+-34 ps was left to a change of the crossbar (section 3).
 
-3. Figures
+3. Crossbar pipeline
+====================
+
+At 8 engines the top missed by 67.5 ps (TNS -6,959 ps, 730 endpoints), and
+the failing paths were almost all in the crossbar:
+
+::
+
+  -67.5  18 levels  u_crossbar.g_port[7].u_port.queue_valid[0] -> g_bank[0] SRAM addr_in[3]
+  -46.8  16 levels  u_crossbar.select_bank[3][3]               -> u_crossbar.rddata_data[469]
+
+The head of a port's request queue drove the bank arbiters, the read address
+multiplexer and the SRAM address pins in one cycle, and the grant came back
+to the queue's enables in the same cycle. The macros held one end of that
+path, so the loop spanned the spine twice. Each select register sat beside
+its port and drove 128 gates at a bank's data register, so about 250 ps of
+buffers carried it out to the bank before the word came back to the port.
+
+The top's share of the round trip stays at exactly 8 edges. One pad stage of
+the request path became the bank access registers, and the select now
+follows the bank instead of the port. The stages are listed below by the
+cycle at whose end each register loads, as in the specification's refill
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Cycle
+     - Before
+     - After
+   * - 3
+     - Spine input register
+     - Spine input register
+   * - 4 to 6
+     - Pad registers 1 to 3
+     - Pad registers 1 to 3
+   * - 7
+     - Pad register 4
+     - Queue, bank arbitration, bank access registers (address, enable and
+       the input write), grant register of the port
+   * - 8
+     - Queue, bank arbitration and SRAM pins, credit and release
+     - SRAM samples its access registers, credit and release
+   * - 9
+     - SRAM read, bank data register
+     - SRAM read, bank data register, bank owner in four copies
+   * - 10
+     - Select, port data register
+     - Select by bank owner, port data register
+
+A grant now loads one register in its port (``taken``), and the port then
+offers the entry behind the granted head, with the banks of both possible
+offers decoded in registers. The credit and the page release leave from the
+granted head one cycle after the grant, at the same edge as before. The
+input write is registered beside each bank with the reads, one cycle after
+the writer's register, so each arbiter knows the next cycle's write. The
+writer's page register follows the spare page while one is needed, and no
+longer takes its enable from the pop decision.
+
+The first run had the access registers and the grant register, but the
+select copies and the credit still loaded beside the port, from the grant.
+Its worst path had moved to the writer, whose page register took its enable
+from the late pop decision, and two crossbar paths were left:
+
+::
+
+  -66.6  15 levels  u_page_table.spare_valid           -> u_writer.current_page[4]
+  -28.0  13 levels  u_crossbar.g_port[1].u_port.taken  -> u_crossbar.g_port[7].u_port.rdreq_credit
+  -27.4  18 levels  u_crossbar.select_bank[0][3][7]    -> u_crossbar.rddata_data[118]
+
+The second run added the bank owner registers, the credit and release from
+the granted head, and the writer's page register. Its worst paths were the
+port data wires from the banks and an output port:
+
+::
+
+   -1.8   7 levels  u_crossbar.bank_data[2][24]  -> u_crossbar.rddata_data[280] (scan input)
+   -0.6   9 levels  rst_n                        -> m_axis_bm_tvalid
+   +4.6  16 levels  u_offset_store.holding[34]   -> u_writer.check_clean[2]
+
+The third run only adds a reset to the registers of the offered banks, which
+act as request valid bits. The worst path is now the writer's offset check
+in the west end, the same path that had 4.6 ps to spare in the second run,
+and the crossbar's paths stay above -20 ps:
+
+::
+
+  -34.4  14 levels  u_offset_store.holding[3]             -> u_writer.check_candidate[3]
+  -19.2  17 levels  u_crossbar.bank_data[7][90]           -> u_crossbar.rddata_data[218]
+   -4.8  14 levels  u_crossbar.g_port[0].u_port.taken     -> u_crossbar.g_port[3].u_port.taken
+  +18.2  14 levels  u_crossbar.g_port[4].u_port.taken     -> u_row_buffer.g_bank[7].address[7]
+  +35.4  11 levels  u_crossbar.select_owner[14][0][3]     -> u_crossbar.rddata_data[393]
+
+The 33 ps between the last two runs is placement noise on a netlist that
+differs by 256 reset gates. Two more runs took the west end's paths off
+the margin instead of relying on that noise.
+
+In the fourth run the writer registers each row's stop bit and forms the
+prefix (which rows a fall earlier in the quad poisons) after the register,
+so the cycle that reads the offsets ends at the compares. Its error flags
+take each cause through a register of its own, a cycle later. The offset
+check then had 3 ps to spare, and the worst paths were the reset pin to the
+stream handshakes at both edges:
+
+::
+
+  -73.2  14 levels  rst_n                            -> m_axis_bm_tvalid
+  -56.8  13 levels  rst_n                            -> s_axis_row_tready
+  -25.1  16 levels  u_dispatcher.entry_due[1]        -> u_dispatcher.ref_add_count[0]
+  -20.0  10 levels  u_crossbar.bank_data[3][18]      -> u_crossbar.rddata_data[18]
+
+The two stream masks took the reset synchronizer's test-mode bypass, so
+rst_n reached a pin through an inverter, a multiplexer and a gate, and that
+path crosses the die from the west pin to the east stream. The synchronizers
+beside the stream pins now take no bypass, so rst_n reaches a pin only
+through a flop's set arc. In the fifth run only two endpoints fail, both on
+one bank data wire:
+
+::
+
+  -32.4   9 levels  u_crossbar.bank_data[5][14]      -> u_crossbar.rddata_data[270]
+   +2.4   8 levels  u_crossbar.bank_data[7][31]      -> u_crossbar.rddata_data[415]
+   +5.6  15 levels  u_dispatcher.sum_limit[3]        -> u_dispatcher.bound_ahead
+   +7.6   8 levels  s_axis_row_tdata[465]            -> u_input_port.entry[465]
+
+The top then meets its target of -34 ps at placement.
+
+The results of the runs are listed below, with the synthesized cell and
+register counts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run, 8 engines
+     - WNS (ps)
+     - TNS (ps)
+     - Failing endpoints
+     - Cells
+     - Registers
+   * - Before the change
+     - -67.5
+     - -6,959
+     - 730
+     - 77,671
+     - 17,020
+   * - Access and grant registers
+     - -66.6
+     - -1,176
+     - 45
+     - 79,265
+     - 18,540
+   * - Bank owners, credit from the head
+     - -1.8
+     - -3.4
+     - 3
+     - 80,068
+     - 18,732
+   * - Offered banks reset
+     - -34.4
+     - -649
+     - 70
+     - 79,935
+     - 18,732
+   * - Offset check prefix after the register, error causes registered
+     - -73.2
+     - -290
+     - 16
+     - not recorded
+     - not recorded
+   * - Stream masks without the test-mode bypass
+     - -32.4
+     - -64
+     - 2
+     - 80,129
+     - 18,733
+
+The placed netlist of the third run was proved equal to the RTL. The
+workload gives 60.93 B/cycle (``FIGURE stream_bpc``) against 60.76 before.
+Over seeds 1 to 24 it gives 58.90 to 62.45 against 59.61 to 62.73 before,
+with means of 61.12 and 61.17, so the rate is unchanged within the spread
+of the workload. Hold, the clock tree and routing were not run, and the SRAM
+timing rests on the abstract model.
+
+4. Figures
 ==========
 
 The table lists the runs that decided something, each at placement (no
@@ -111,6 +293,24 @@ clock tree, no routing, so hold, overflow and DRC are not yet measured).
      - -44.1
      - -2,627
      - 232
+     - not recorded
+   * - Top, before the crossbar change
+     - 8
+     - -67.5
+     - -6,959
+     - 730
+     - not recorded
+   * - Top, crossbar pipeline
+     - 8
+     - -34.4
+     - -649
+     - 70
+     - 15,510
+   * - Top, west-end checks and stream masks
+     - 8
+     - -32.4
+     - -64
+     - 2
      - not recorded
 
 The final figures at 8 engines are in the README's table, from the run

@@ -8,12 +8,12 @@ module lpm_bank_arbiter #(
   input  logic             rst,
   input  logic [PORTS-1:0] request,
   input  logic             written,
-  output logic [PORTS-1:0] choice,
   output logic [PORTS-1:0] grant,
   output logic             read
 );
 
   logic [PORTS-1:0] priority_mask;
+  logic [PORTS-1:0] eligible;
   logic [PORTS-1:0] masked;
   logic [PORTS-1:0] first_masked;
   logic [PORTS-1:0] first_any;
@@ -21,28 +21,28 @@ module lpm_bank_arbiter #(
   logic [PORTS-1:0] lower_any;
 
   // ===========================================================================
+  // Input writes win the bank
+  // ===========================================================================
+  // The write is known from a register at the start of the cycle, so it
+  // clears the requests before the choice.
+  assign eligible = written ? '0 : request;
+  assign read     = |eligible;
+
+  // ===========================================================================
   // First request at or above the pointer
   // ===========================================================================
-  assign masked = request & priority_mask;
+  assign masked = eligible & priority_mask;
 
   always_comb begin
     for (int i = 0; i < PORTS; i++) begin
       lower_masked[i] = |(masked & ((PORTS'(1) << i) - 1'b1));
-      lower_any[i]    = |(request & ((PORTS'(1) << i) - 1'b1));
+      lower_any[i]    = |(eligible & ((PORTS'(1) << i) - 1'b1));
     end
   end
 
   assign first_masked = masked & ~lower_masked;
-  assign first_any    = request & ~lower_any;
-  assign choice       = (|masked) ? first_masked : first_any;
-
-  // ===========================================================================
-  // Input writes win the bank
-  // ===========================================================================
-  // The write arrives late from the writer, so it masks the choice last
-  // instead of the requests first; both give no grant in a written cycle.
-  assign grant = written ? '0 : choice;
-  assign read  = (|request) & ~written;
+  assign first_any    = eligible & ~lower_any;
+  assign grant        = (|masked) ? first_masked : first_any;
 
   // ===========================================================================
   // Priority pointer

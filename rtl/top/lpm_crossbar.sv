@@ -33,33 +33,38 @@ module lpm_crossbar
   input  logic [16*128-1:0]               bank_rdata
 );
 
-  localparam int BANKS     = 16;
-  localparam int WORD_BITS = 128;
+  localparam int BANKS      = 16;
+  localparam int WORD_BITS  = 128;
+  localparam int SLICES     = 4;
+  localparam int SLICE_BITS = WORD_BITS / SLICES;
 
   // Port candidates
-  logic [TILES-1:0]          port_valid;
   logic [TILES-1:0]          port_queued;
   logic [TILES-1:0]          port_granted;
-  logic [3:0]                port_bank      [TILES];
+  logic [BANKS-1:0]          port_banks     [TILES];
   logic [7:0]                port_address   [TILES];
-  logic [ENGINE_ID_BITS-1:0] port_engine    [TILES];
-  logic [PAGE_BITS-1:0]      port_page      [TILES];
 
   // Bank arbitration
   logic [TILES-1:0]          bank_request   [BANKS];
-  logic [TILES-1:0]          bank_choice    [BANKS];
   logic [TILES-1:0]          bank_grant     [BANKS];
 
-  // SRAM access, one cycle after the grant
-  logic [TILES-1:0]          access_valid;
-  logic [3:0]                access_bank    [TILES];
-  logic [ENGINE_ID_BITS-1:0] access_engine  [TILES];
-  logic [PAGE_BITS-1:0]      access_page    [TILES];
+  // Requests granted in the last cycle, while the banks load their access
+  // registers
+  logic [TILES-1:0]          port_taken;
+  logic [ENGINE_ID_BITS-1:0] port_engine    [TILES];
+  logic [PAGE_BITS-1:0]      port_page      [TILES];
+  logic [TILES-1:0]          access_owner   [BANKS];
+
+  // Requests while the SRAMs read
+  logic [TILES-1:0]          read_valid;
+  logic [ENGINE_ID_BITS-1:0] read_engine    [TILES];
+  logic [PAGE_BITS-1:0]      read_page      [TILES];
+  logic [TILES-1:0]          read_owner     [BANKS];
 
   // Bank data registers and select
   logic [WORD_BITS-1:0]      bank_data      [BANKS];
+  logic [TILES-1:0]          select_owner   [BANKS][SLICES];
   logic [TILES-1:0]          select_valid;
-  logic [BANKS-1:0]          select_bank    [TILES];
   logic [ENGINE_ID_BITS-1:0] select_engine  [TILES];
   logic [PAGE_BITS-1:0]      select_next    [TILES];
 
@@ -76,13 +81,13 @@ module lpm_crossbar
       .rdreq_word      (rdreq_word[p*6 +: 6]),
       .rdreq_release   (rdreq_release[p]),
       .rdreq_credit    (rdreq_credit[p]),
-      .request_valid   (port_valid[p]),
-      .request_bank    (port_bank[p]),
+      .request_banks   (port_banks[p]),
       .request_address (port_address[p]),
-      .request_engine  (port_engine[p]),
-      .request_page    (port_page[p]),
       .request_queued  (port_queued[p]),
       .request_granted (port_granted[p]),
+      .taken           (port_taken[p]),
+      .taken_engine    (port_engine[p]),
+      .taken_page      (port_page[p]),
       .rel_valid       (rel_valid[p]),
       .rel_page        (rel_page[p*PAGE_BITS +: PAGE_BITS])
     );
@@ -91,10 +96,13 @@ module lpm_crossbar
   // ===========================================================================
   // Bank arbitration
   // ===========================================================================
+  // Each port offers its bank already decoded, zero without a request. The
+  // written input is the write that the row buffer registers for the same
+  // SRAM cycle as this read.
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       for (int p = 0; p < TILES; p++) begin
-        bank_request[b][p] = port_valid[p] & (port_bank[p] == 4'(b));
+        bank_request[b][p] = port_banks[p][b];
       end
     end
   end
@@ -107,18 +115,17 @@ module lpm_crossbar
       .rst     (rst),
       .request (bank_request[b]),
       .written (bank_write[b]),
-      .choice  (bank_choice[b]),
       .grant   (bank_grant[b]),
       .read    (bank_read[b])
     );
   end
 
-  // Read address of the chosen port
+  // Read address of the chosen port, registered beside the bank
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       bank_address[b*8 +: 8] = '0;
       for (int p = 0; p < TILES; p++) begin
-        bank_address[b*8 +: 8] = bank_address[b*8 +: 8] | ({8{bank_choice[b][p]}} & port_address[p]);
+        bank_address[b*8 +: 8] = bank_address[b*8 +: 8] | ({8{bank_grant[b][p]}} & port_address[p]);
       end
     end
   end
@@ -131,22 +138,65 @@ module lpm_crossbar
   end
 
   // ===========================================================================
-  // SRAM access stage
+  // Bank owners
+  // ===========================================================================
+  // Each bank carries the port that it reads for along with its own access,
+  // so that the registers that steer its data stay beside the bank and each
+  // select copy drives 32 gates.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int b = 0; b < BANKS; b++) begin
+        access_owner[b] <= '0;
+        read_owner[b]   <= '0;
+        for (int s = 0; s < SLICES; s++) begin
+          select_owner[b][s] <= '0;
+        end
+      end
+    end else begin
+      for (int b = 0; b < BANKS; b++) begin
+        access_owner[b] <= bank_grant[b];
+        read_owner[b]   <= access_owner[b];
+        for (int s = 0; s < SLICES; s++) begin
+          select_owner[b][s] <= read_owner[b];
+        end
+      end
+    end
+  end
+
+  // ===========================================================================
+  // Port stages
   // ===========================================================================
   always_ff @(posedge clk) begin
     if (rst) begin
-      access_valid <= '0;
+      read_valid <= '0;
     end else begin
-      access_valid <= port_granted;
+      read_valid <= port_taken;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < TILES; p++) begin
-      if (port_granted[p]) begin
-        access_bank[p]   <= port_bank[p];
-        access_engine[p] <= port_engine[p];
-        access_page[p]   <= port_page[p];
+      read_engine[p] <= port_engine[p];
+      read_page[p]   <= port_page[p];
+    end
+  end
+
+  // A page's link changes only after the page has been freed and filled
+  // again, many cycles after the release of this request.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      select_valid <= '0;
+      for (int p = 0; p < TILES; p++) begin
+        select_engine[p] <= '0;
+        select_next[p]   <= '0;
+      end
+    end else begin
+      select_valid <= read_valid;
+      for (int p = 0; p < TILES; p++) begin
+        if (read_valid[p]) begin
+          select_engine[p] <= read_engine[p];
+          select_next[p]   <= page_link[read_page[p]*PAGE_BITS +: PAGE_BITS];
+        end
       end
     end
   end
@@ -163,42 +213,19 @@ module lpm_crossbar
   end
 
   // ===========================================================================
-  // Select stage and next page
-  // ===========================================================================
-  // The link of a page is stable while a row still holds the page, which it
-  // does until the release of this request reaches the page table.
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      select_valid <= '0;
-      for (int p = 0; p < TILES; p++) begin
-        select_bank[p]   <= '0;
-        select_engine[p] <= '0;
-        select_next[p]   <= '0;
-      end
-    end else begin
-      select_valid <= access_valid;
-      for (int p = 0; p < TILES; p++) begin
-        select_bank[p] <= access_valid[p] ? BANKS'(1) << access_bank[p] : '0;
-        if (access_valid[p]) begin
-          select_engine[p] <= access_engine[p];
-          select_next[p]   <= page_link[access_page[p]*PAGE_BITS +: PAGE_BITS];
-        end
-      end
-    end
-  end
-
-  // ===========================================================================
   // Port data registers
   // ===========================================================================
   // The data register reloads every cycle and reads zero between words.
   always_ff @(posedge clk) begin
     for (int p = 0; p < TILES; p++) begin
-      logic [WORD_BITS-1:0] word;
-      word = '0;
-      for (int b = 0; b < BANKS; b++) begin
-        word = word | ({WORD_BITS{select_bank[p][b]}} & bank_data[b]);
+      for (int s = 0; s < SLICES; s++) begin
+        logic [SLICE_BITS-1:0] slice;
+        slice = '0;
+        for (int b = 0; b < BANKS; b++) begin
+          slice = slice | ({SLICE_BITS{select_owner[b][s][p]}} & bank_data[b][s*SLICE_BITS +: SLICE_BITS]);
+        end
+        rddata_data[p*WORD_BITS + s*SLICE_BITS +: SLICE_BITS] <= slice;
       end
-      rddata_data[p*WORD_BITS +: WORD_BITS] <= word;
     end
   end
 
@@ -225,13 +252,14 @@ module lpm_crossbar
   // A request that reaches arbitration with an empty queue and finds its bank
   // neither written nor granted to another port must return exactly eight
   // edges after the pins presented it, and no word may return before a
-  // request eight edges old is waiting for it. Synthesis drops these
-  // registers with the assertions that read them.
+  // request eight edges old is waiting for it. Arbitration sees the request
+  // four edges after the pins and returns it four edges later. Synthesis
+  // drops these registers with the assertions that read them.
   for (genvar p = 0; p < TILES; p++) begin : g_check
     logic [8:1]                     check_valid;
     logic [8:1][3:0]                check_bank;
     logic [8:1][ENGINE_ID_BITS-1:0] check_engine;
-    logic [3:1]                     check_expect;
+    logic [4:1]                     check_expect;
     logic [4:0]                     check_matured;
     logic                           check_uncontended;
     logic [TILES-1:0]               check_others;
@@ -253,21 +281,21 @@ module lpm_crossbar
       end
     end
 
-    assign check_others      = bank_grant[check_bank[5]] & ~(TILES'(1) << p);
-    assign check_uncontended = check_valid[5] & ~port_queued[p] & ~bank_write[check_bank[5]] & ~(|check_others);
+    assign check_others      = bank_grant[check_bank[4]] & ~(TILES'(1) << p);
+    assign check_uncontended = check_valid[4] & ~port_queued[p] & ~bank_write[check_bank[4]] & ~(|check_others);
 
     always_ff @(posedge clk) begin
       if (rst) begin
         check_expect  <= '0;
         check_matured <= '0;
       end else begin
-        check_expect  <= {check_expect[2:1], check_uncontended};
+        check_expect  <= {check_expect[3:1], check_uncontended};
         check_matured <= check_matured + 5'(check_valid[8]) - 5'(rddata_valid[p]);
       end
     end
 
     latency_uncontended_exact: assert property (@(posedge clk) disable iff (rst)
-      !check_expect[3] || (rddata_valid[p] && rddata_engine[p*ENGINE_ID_BITS +: ENGINE_ID_BITS] == check_engine[8]));
+      !check_expect[4] || (rddata_valid[p] && rddata_engine[p*ENGINE_ID_BITS +: ENGINE_ID_BITS] == check_engine[8]));
 
     latency_never_short: assert property (@(posedge clk) disable iff (rst)
       !rddata_valid[p] || check_matured != 0 || check_valid[8]);

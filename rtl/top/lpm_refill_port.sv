@@ -16,21 +16,24 @@ module lpm_refill_port
   output logic                      rdreq_credit,
 
   // Bank arbitration
-  output logic                      request_valid,
-  output logic [3:0]                request_bank,
+  output logic [15:0]               request_banks,
   output logic [7:0]                request_address,
-  output logic [ENGINE_ID_BITS-1:0] request_engine,
-  output logic [PAGE_BITS-1:0]      request_page,
   output logic                      request_queued,
   input  logic                      request_granted,
+
+  // Request granted in the last cycle
+  output logic                      taken,
+  output logic [ENGINE_ID_BITS-1:0] taken_engine,
+  output logic [PAGE_BITS-1:0]      taken_page,
 
   // Page release
   output logic                      rel_valid,
   output logic [PAGE_BITS-1:0]      rel_page
 );
 
-  localparam int PADS        = 4;
+  localparam int PADS        = 3;
   localparam int QUEUE_DEPTH = 8;
+  localparam int BANKS       = 16;
 
   typedef struct packed {
     logic [ENGINE_ID_BITS-1:0] engine;
@@ -42,18 +45,24 @@ module lpm_refill_port
   refill_request_t        spine;
   refill_request_t        pad              [PADS];
   refill_request_t        queue            [QUEUE_DEPTH];
-  refill_request_t        queue_input      [QUEUE_DEPTH];
-  refill_request_t        candidate;
+  logic [7:0]             first_address;
+  logic [7:0]             second_address;
   logic                   spine_valid;
   logic [PADS-1:0]        pad_valid;
+  logic [BANKS-1:0]       pad_banks;
+  logic [BANKS-1:0]       pad_banks_next;
   logic [QUEUE_DEPTH-1:0] queue_valid;
-  logic [QUEUE_DEPTH-1:0] above_valid;
+  logic [QUEUE_DEPTH-1:0] queue_valid_next;
+  logic [BANKS-1:0]       queue_banks      [2];
+  logic [BANKS-1:0]       queue_banks_next [2];
+  logic [BANKS-1:0]       first_banks;
+  logic [BANKS-1:0]       second_banks;
+  logic                   first_valid;
+  logic                   second_valid;
+  logic                   live_valid;
+  logic                   arrival;
+  logic [QUEUE_DEPTH-1:0] kept_valid;
   logic [QUEUE_DEPTH-1:0] tail;
-  logic [QUEUE_DEPTH-1:0] load_if_granted;
-  logic [QUEUE_DEPTH-1:0] load_if_waiting;
-  logic [QUEUE_DEPTH-1:0] valid_if_granted;
-  logic [QUEUE_DEPTH-1:0] valid_if_waiting;
-  logic [QUEUE_DEPTH-1:0] queue_load;
 
   // ===========================================================================
   // Spine input register
@@ -91,87 +100,143 @@ module lpm_refill_port
     end
   end
 
+  // Bank of the last pad, decoded as it loads and zero without a request
+  assign pad_banks_next = pad_valid[PADS-2] ? BANKS'(1) << pad[PADS-2].word[3:0] : '0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pad_banks <= '0;
+    end else begin
+      pad_banks <= pad_banks_next;
+    end
+  end
+
   // ===========================================================================
   // Arbitration candidate
   // ===========================================================================
-  // The last pad goes straight to arbitration while the queue is empty.
-  assign candidate       = queue_valid[0] ? queue[0] : pad[PADS-1];
-  assign request_valid   = queue_valid[0] | pad_valid[PADS-1];
-  assign request_queued  = queue_valid[0];
-  assign request_bank    = candidate.word[3:0];
-  assign request_address = {candidate.page, candidate.word[5:4]};
-  assign request_engine  = candidate.engine;
-  assign request_page    = candidate.page;
+  // A grant reaches the queue one cycle late, through the register taken, so
+  // the granted request is still the queue head in the next cycle. That
+  // cycle offers the entry behind it instead. The grant thus loads one flop
+  // and no queue logic, and the banks of both possible offers come from
+  // registers of their own, so the loop through the bank arbiters holds a
+  // single multiplexer ahead of them.
+  assign first_valid    = queue_valid[0] | pad_valid[PADS-1];
+  assign second_valid   = queue_valid[1] | pad_valid[PADS-1];
+  assign first_address  = queue_valid[0] ? {queue[0].page, queue[0].word[5:4]} : {pad[PADS-1].page, pad[PADS-1].word[5:4]};
+  assign second_address = queue_valid[1] ? {queue[1].page, queue[1].word[5:4]} : {pad[PADS-1].page, pad[PADS-1].word[5:4]};
+
+  assign live_valid      = taken ? second_valid : first_valid;
+  assign request_banks   = taken ? second_banks : first_banks;
+  assign request_queued  = taken ? queue_valid[1] : queue_valid[0];
+  assign request_address = taken ? second_address : first_address;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      taken <= 1'b0;
+    end else begin
+      taken <= request_granted;
+    end
+  end
+
+  assign taken_engine = queue[0].engine;
+  assign taken_page   = queue[0].page;
 
   // ===========================================================================
   // Request queue
   // ===========================================================================
-  // The grant arrives late in the cycle, so both outcomes are prepared from
-  // registered state and the grant only chooses between them. Granted, the
-  // head leaves and the last pad lands behind the remaining entries. Not
-  // granted, the last pad lands at the tail (the bypass failed or the queue
-  // is in use).
-  assign above_valid = {1'b0, queue_valid[QUEUE_DEPTH-1:1]};
-  assign tail        = ~queue_valid & {queue_valid[QUEUE_DEPTH-2:0], 1'b1};
+  // The head granted in the last cycle leaves, and the last pad lands at the
+  // first free entry behind the rest. Only registers steer the update.
+  assign arrival    = pad_valid[PADS-1];
+  assign kept_valid = taken ? {1'b0, queue_valid[QUEUE_DEPTH-1:1]} : queue_valid;
+  assign tail       = ~kept_valid & {kept_valid[QUEUE_DEPTH-2:0], 1'b1};
 
-  assign load_if_granted  = queue_valid;
-  assign valid_if_granted = pad_valid[PADS-1] ? queue_valid : above_valid;
-  assign load_if_waiting  = pad_valid[PADS-1] ? tail : '0;
-  assign valid_if_waiting = queue_valid | load_if_waiting;
-
-  assign queue_load = request_granted ? load_if_granted : load_if_waiting;
-
-  always_comb begin
-    for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      if (above_valid[i]) begin
-        queue_input[i] = queue[(i + 1) % QUEUE_DEPTH];
-      end else begin
-        queue_input[i] = pad[PADS-1];
-      end
-    end
-  end
+  assign queue_valid_next = kept_valid | (arrival ? tail : '0);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       queue_valid <= '0;
     end else begin
-      queue_valid <= request_granted ? valid_if_granted : valid_if_waiting;
+      queue_valid <= queue_valid_next;
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      if (queue_load[i]) begin
-        queue[i] <= queue_input[i];
+    for (int i = 0; i < QUEUE_DEPTH - 1; i++) begin
+      if (taken && queue_valid[i+1]) begin
+        queue[i] <= queue[i+1];
+      end else if (arrival && tail[i]) begin
+        queue[i] <= pad[PADS-1];
       end
+    end
+    if (arrival && tail[QUEUE_DEPTH-1]) begin
+      queue[QUEUE_DEPTH-1] <= pad[PADS-1];
+    end
+  end
+
+  // Banks of the two entries that can be offered, decoded one entry ahead
+  always_comb begin
+    queue_banks_next[0] = queue_banks[0];
+    queue_banks_next[1] = queue_banks[1];
+    if (taken && queue_valid[1]) begin
+      queue_banks_next[0] = queue_banks[1];
+    end else if (arrival && tail[0]) begin
+      queue_banks_next[0] = pad_banks;
+    end
+    if (taken && queue_valid[2]) begin
+      queue_banks_next[1] = BANKS'(1) << queue[2].word[3:0];
+    end else if (arrival && tail[1]) begin
+      queue_banks_next[1] = pad_banks;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    queue_banks[0] <= queue_banks_next[0];
+    queue_banks[1] <= queue_banks_next[1];
+  end
+
+  // The offered banks act as the request valid bits
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      first_banks  <= '0;
+      second_banks <= '0;
+    end else begin
+      first_banks  <= queue_valid_next[0] ? queue_banks_next[0] : pad_banks_next;
+      second_banks <= queue_valid_next[1] ? queue_banks_next[1] : pad_banks_next;
     end
   end
 
   // ===========================================================================
   // Credit and release pulses
   // ===========================================================================
+  // Both pulse for the head granted in the last cycle, so that the grant
+  // itself loads no register of the port but taken.
   always_ff @(posedge clk) begin
     if (rst) begin
       rdreq_credit <= 1'b0;
       rel_valid    <= 1'b0;
-      rel_page     <= '0;
     end else begin
-      rdreq_credit <= request_granted;
-      rel_valid    <= request_granted & candidate.last_in_page;
-      if (request_granted && candidate.last_in_page) begin
-        rel_page <= candidate.page;
-      end
+      rdreq_credit <= taken;
+      rel_valid    <= taken & queue[0].last_in_page;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    rel_page <= queue[0].page;
   end
 
   // ===========================================================================
   // Assertions
   // ===========================================================================
-  // The tile holds at most eight credits, so the queue never overflows.
+  // The tile holds at most eight credits. A granted head leaves at the edge
+  // that returns its credit, long before the credit can bring a new request
+  // through the pads, so the queue never overflows.
   queue_never_overflows: assert property (@(posedge clk) disable iff (rst)
-    !(pad_valid[PADS-1] && !request_granted && (&queue_valid)));
+    !(arrival && (&kept_valid)));
+
+  taken_from_head: assert property (@(posedge clk) disable iff (rst)
+    !taken || queue_valid[0]);
 
   grant_only_on_request: assert property (@(posedge clk) disable iff (rst)
-    !request_granted || request_valid);
+    !request_granted || live_valid);
 
 endmodule

@@ -29,33 +29,58 @@ module lpm_row_buffer (
   localparam int BANKS     = 16;
   localparam int WORD_BITS = 128;
 
+  logic [511:0] write_data;
+
   // ===========================================================================
   // Beat to bank group
   // ===========================================================================
   // A beat covers four banks at word address beat[9:2], group beat[1:0].
+  // The write reaches the SRAM one cycle after the writer's register, so the
+  // crossbar arbitrates its reads against bank_write a cycle ahead.
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       bank_write[b] = bufw_valid & (bufw_beat[1:0] == 2'(b / 4));
     end
   end
 
+  always_ff @(posedge clk) begin
+    write_data <= bufw_data;
+  end
+
   // ===========================================================================
   // Banks
   // ===========================================================================
+  // The SRAM pins are driven from registers beside each bank. The extra
+  // cycle of the write cannot let a read overtake it, because a word is read
+  // only for a row that the dispatcher has issued after counting the beat,
+  // and the request then passes the tile and the spine's request registers
+  // before it reaches the SRAM.
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     logic       enable;
+    logic       write;
     logic [7:0] address;
 
-    assign enable  = bank_write[b] | bank_read[b];
-    assign address = bank_write[b] ? bufw_beat[9:2] : bank_address[b*8 +: 8];
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        enable <= 1'b0;
+        write  <= 1'b0;
+      end else begin
+        enable <= bank_write[b] | bank_read[b];
+        write  <= bank_write[b];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      address <= bank_write[b] ? bufw_beat[9:2] : bank_address[b*8 +: 8];
+    end
 
     lpm_ram_256x128 u_ram (
       .clk         (clk),
       .rst         (rst),
       .ce          (enable),
-      .we          (bank_write[b]),
+      .we          (write),
       .addr        (address),
-      .wdata       (bufw_data[(b % 4)*WORD_BITS +: WORD_BITS]),
+      .wdata       (write_data[(b % 4)*WORD_BITS +: WORD_BITS]),
       .rdata       (bank_rdata[b*WORD_BITS +: WORD_BITS]),
       .bist_active (bist_active),
       .bist_ce     (bist_ce),

@@ -66,6 +66,8 @@ module lpm_top
   // The reset reaches the port flops two edges after rst_n falls, so a
   // synchronizer of their own beside each stream's pins masks them from the
   // first instant. These two drive nothing else, to keep the path short.
+  // They take no test-mode bypass, so rst_n reaches a stream pin only
+  // through a synchronizer flop's set arc, never through gates alone.
   logic row_ready;
   logic bitmap_valid;
   logic rst_west;
@@ -74,14 +76,14 @@ module lpm_top
   lpm_reset_sync u_reset_sync_west (
     .clk       (clk),
     .rst_n     (rst_n),
-    .test_mode (test_mode),
+    .test_mode (1'b0),
     .rst       (rst_west)
   );
 
   lpm_reset_sync u_reset_sync_east (
     .clk       (clk),
     .rst_n     (rst_n),
-    .test_mode (test_mode),
+    .test_mode (1'b0),
     .rst       (rst_east)
   );
 

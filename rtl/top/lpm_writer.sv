@@ -157,10 +157,11 @@ module lpm_writer
   logic [3:0]          row_long;
   logic [3:0]          row_nonzero;
   logic [3:0]          row_stop;
-  logic [3:0]          row_clean;
   logic                check_valid;
   logic [3:0]          check_stop;
   logic [3:0]          check_long;
+  logic [3:0]          check_raw;
+  logic [4:0]          err_cause;
   logic [3:0]          check_clean;
   logic [3:0]          check_candidate;
   logic                check_nonzero;
@@ -383,13 +384,12 @@ module lpm_writer
   // Offset checks
   // ===========================================================================
   // One quad of four end offsets a cycle, in step with the bank writes.
-  // Falls, long rows and which rows a fall in the same quad poisons are
-  // registered first; the range pushes follow from the registered bits.
+  // Falls and long rows are registered first. Which rows a fall in the
+  // same quad poisons, and the range pushes, follow from the registered
+  // bits.
   // A row is long when end + ~start + LONG_BIAS carries out of 32 bits,
   // so one carry tree replaces a subtract followed by a compare.
   always_comb begin
-    logic stop_seen;
-    stop_seen = 1'b0;
     for (int i = 0; i < 4; i++) begin
       row_end[i]     = quad_offsets[32*i +: 32];
       row_start[i]   = (i == 0) ? previous_end : quad_offsets[32*(i-1) +: 32];
@@ -400,8 +400,6 @@ module lpm_writer
                        1'(({2'b00, row_end[i][30:0]} + {2'b00, ~row_start[i][30:0]} + LONG_BIAS) >> 32);
       row_nonzero[i] = (row_end[i] != 32'd0);
       row_stop[i]    = row_valid[i] & (row_high[i] | row_fall[i]);
-      row_clean[i]   = ~stop_seen;
-      stop_seen      = stop_seen | row_stop[i];
     end
   end
 
@@ -428,8 +426,7 @@ module lpm_writer
     if (quad_valid && quad_ready) begin
       check_stop      <= row_stop;
       check_long      <= row_valid & row_long;
-      check_clean     <= row_clean;
-      check_candidate <= row_clean & (row_stop | (row_valid & row_long));
+      check_raw       <= row_stop | (row_valid & row_long);
       check_nonzero   <= |(row_valid & row_nonzero);
       check_beat_end  <= (quad_index == 2'd3) & quad_beat_last;
       for (int i = 0; i < 4; i++) begin
@@ -441,7 +438,12 @@ module lpm_writer
   end
 
   // Range candidates, one pushed a cycle
-  assign poison_after = poison | |check_stop;
+  // A row is clean when no earlier row of its quad stopped the batch. The
+  // prefix is formed after the registers, because ahead of them it would
+  // follow three 31-bit compares in the cycle that reads the offsets.
+  assign check_clean     = {~|check_stop[2:0], ~|check_stop[1:0], ~check_stop[0], 1'b1};
+  assign check_candidate = check_clean & check_raw;
+  assign poison_after    = poison | |check_stop;
   assign remaining    = check_candidate & ~check_taken & {4{~poison}};
   assign several      = |(remaining[3:1] & {|remaining[2:0], |remaining[1:0], remaining[0]});
 
@@ -598,9 +600,11 @@ module lpm_writer
       slot      <= slot_next;
       if (pop_bytes_keep) begin
         need_page <= (slot[3:0] == 4'd15);
-        if (need_page) begin
-          current_page <= spare_page;
-        end
+      end
+      // The page follows the spare while one is needed, and the beat that
+      // opens it leaves it there, so the late pop enables no page flop.
+      if (need_page) begin
+        current_page <= spare_page;
       end
     end
   end
@@ -755,26 +759,20 @@ module lpm_writer
   // ===========================================================================
   // Error flags
   // ===========================================================================
-  // Kept through dp_clear; only rst clears them.
+  // Kept through dp_clear; only rst clears them. Each cause is registered
+  // once before it sets its flag, so the flags sit a cycle behind the
+  // beat that raised them and the FIFO's pop logic stays off their inputs.
   always_ff @(posedge clk) begin
     if (rst) begin
+      err_cause <= '0;
       err_flags <= '0;
     end else begin
-      if (head_pop && is_error && cfg_state == CFG_IDLE) begin
-        err_flags[0] <= 1'b1;
-      end
-      if (check_complete && !poison && |(check_clean & check_long)) begin
-        err_flags[1] <= 1'b1;
-      end
-      if (check_complete && !poison && |(check_clean & check_stop)) begin
-        err_flags[2] <= 1'b1;
-      end
-      if (short_row) begin
-        err_flags[3] <= 1'b1;
-      end
-      if (protocol_error || pop_offsets_bad) begin
-        err_flags[4] <= 1'b1;
-      end
+      err_cause[0] <= head_pop & is_error & (cfg_state == CFG_IDLE);
+      err_cause[1] <= check_complete & ~poison & |(check_clean & check_long);
+      err_cause[2] <= check_complete & ~poison & |(check_clean & check_stop);
+      err_cause[3] <= short_row;
+      err_cause[4] <= protocol_error | pop_offsets_bad;
+      err_flags    <= err_flags | err_cause;
     end
   end
 
