@@ -25,6 +25,11 @@ module lpm_desc_fifo (
   output logic        empty
 );
 
+  // Assertions start at the first reset, because the registers that their
+  // disable condition reads start random before it. Synthesis drops this
+  // register with the assertions.
+  logic checks_on = 1'b0;
+
   localparam int DEPTH = 4;
 
   typedef struct packed {
@@ -74,7 +79,13 @@ module lpm_desc_fifo (
     end
   end
 
-  no_overflow: assert property (@(posedge clk) disable iff (rst)
+  no_overflow: assert property (@(posedge clk) disable iff (rst || !checks_on)
     !(push_valid) || ((count != 3'(DEPTH))));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_on <= 1'b1;
+    end
+  end
 
 endmodule

@@ -45,6 +45,11 @@ module lpm_engine (
   output logic         idle
 );
 
+  // Assertions start at the first reset, because the registers that their
+  // disable condition reads start random before it. Synthesis drops this
+  // register with the assertions.
+  logic checks_on = 1'b0;
+
   import lpm_pkg::REFILL_CYCLES;
 
   // ---------------------------------------------------------------------------
@@ -434,31 +439,37 @@ module lpm_engine (
     end
   end
 
-  landing_on_empty: assert property (@(posedge clk) disable iff (rst | engine_rst)
+  landing_on_empty: assert property (@(posedge clk) disable iff (rst | engine_rst || !checks_on)
     !(refill_write) || ((~word_valid | (byte_take & word_final))));
 
-  landing_with_credit: assert property (@(posedge clk) disable iff (rst | engine_rst)
+  landing_with_credit: assert property (@(posedge clk) disable iff (rst | engine_rst || !checks_on)
     !(refill_write) || (credit_outstanding));
 
-  landing_not_early: assert property (@(posedge clk) disable iff (rst | engine_rst)
+  landing_not_early: assert property (@(posedge clk) disable iff (rst | engine_rst || !checks_on)
     !(refill_write) || ((credit_age >= LANDING_AGE)));
 
-  landing_exact: assert property (@(posedge clk) disable iff (rst | engine_rst)
+  landing_exact: assert property (@(posedge clk) disable iff (rst | engine_rst || !checks_on)
     !(arrived_exact) || ((refill_write & (credit_age == LANDING_AGE))));
 
-  grant_with_request: assert property (@(posedge clk) disable iff (rst | engine_rst)
+  grant_with_request: assert property (@(posedge clk) disable iff (rst | engine_rst || !checks_on)
     !(request_grant) || (request_valid));
 
-  write_with_slot: assert property (@(posedge clk) disable iff (rst | engine_rst)
+  write_with_slot: assert property (@(posedge clk) disable iff (rst | engine_rst || !checks_on)
     !(desc_write) || ((~row_valid[1] & (~pending_valid | pending_load))));
 
-  row_length: assert property (@(posedge clk) disable iff (rst | engine_rst)
+  row_length: assert property (@(posedge clk) disable iff (rst | engine_rst || !checks_on)
     !(desc_write) || (((desc_length != 15'd0) & (desc_length <= 15'd16384))));
 
-  take_with_result: assert property (@(posedge clk) disable iff (rst | engine_rst)
+  take_with_result: assert property (@(posedge clk) disable iff (rst | engine_rst || !checks_on)
     !(result_take) || (result_valid));
 
-  row_end_with_row: assert property (@(posedge clk) disable iff (rst | engine_rst)
+  row_end_with_row: assert property (@(posedge clk) disable iff (rst | engine_rst || !checks_on)
     !(row_end) || ((row_valid[0] & ~final_pending)));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_on <= 1'b1;
+    end
+  end
 
 endmodule

@@ -23,6 +23,11 @@ module lpm_refill_arbiter #(
   output logic                    rdreq_release
 );
 
+  // Assertions start at the first reset, because the registers that their
+  // disable condition reads start random before it. Synthesis drops this
+  // register with the assertions.
+  logic checks_on = 1'b0;
+
   localparam logic [3:0] QUEUE_DEPTH = 4'd8;
 
   logic [3:0] credits;
@@ -81,7 +86,13 @@ module lpm_refill_arbiter #(
 
   assign credits_full = (credits == QUEUE_DEPTH);
 
-  credit_bound: assert property (@(posedge clk) disable iff (rst)
+  credit_bound: assert property (@(posedge clk) disable iff (rst || !checks_on)
     !(credit_return) || ((credits != QUEUE_DEPTH) | granted));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_on <= 1'b1;
+    end
+  end
 
 endmodule

@@ -20,6 +20,11 @@ module lpm_result_queue #(
   output logic                     res_match
 );
 
+  // Assertions start at the first reset, because the registers that their
+  // disable condition reads start random before it. Synthesis drops this
+  // register with the assertions.
+  logic checks_on = 1'b0;
+
   localparam logic [2:0] FIFO_DEPTH = 3'd4;
 
   logic [2:0]  credits;
@@ -74,7 +79,13 @@ module lpm_result_queue #(
   logic [4:0] unused_engine;
   assign unused_engine = taken_engine;
 
-  credit_bound: assert property (@(posedge clk) disable iff (rst)
+  credit_bound: assert property (@(posedge clk) disable iff (rst || !checks_on)
     !(credit_return) || ((credits != FIFO_DEPTH) | taken));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_on <= 1'b1;
+    end
+  end
 
 endmodule

@@ -33,6 +33,11 @@ module lpm_crossbar
   input  logic [16*128-1:0]               bank_rdata
 );
 
+  // Assertions start at the first reset, because the registers that their
+  // disable condition reads start random before it. Synthesis drops this
+  // register with the assertions.
+  logic checks_on = 1'b0;
+
   localparam int BANKS      = 16;
   localparam int WORD_BITS  = 128;
   localparam int SLICES     = 4;
@@ -294,11 +299,17 @@ module lpm_crossbar
       end
     end
 
-    latency_uncontended_exact: assert property (@(posedge clk) disable iff (rst)
+    latency_uncontended_exact: assert property (@(posedge clk) disable iff (rst || !checks_on)
       !check_expect[4] || (rddata_valid[p] && rddata_engine[p*ENGINE_ID_BITS +: ENGINE_ID_BITS] == check_engine[8]));
 
-    latency_never_short: assert property (@(posedge clk) disable iff (rst)
+    latency_never_short: assert property (@(posedge clk) disable iff (rst || !checks_on)
       !rddata_valid[p] || check_matured != 0 || check_valid[8]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_on <= 1'b1;
+    end
   end
 
 endmodule

@@ -68,6 +68,11 @@ module lpm_dispatcher
   input  logic [TILES*16-1:0]          load_bytes
 );
 
+  // Assertions start at the first reset, because the registers that their
+  // disable condition reads start random before it. Synthesis drops this
+  // register with the assertions.
+  logic checks_on = 1'b0;
+
   localparam int RECORDS       = 4;
   localparam int WINDOW_MARGIN = 130;
   localparam int SLOTS         = 6;
@@ -923,13 +928,19 @@ module lpm_dispatcher
   // ===========================================================================
   // Assertions
   // ===========================================================================
-  tile_row_in_page: assert property (@(posedge clk) disable iff (clear)
+  tile_row_in_page: assert property (@(posedge clk) disable iff (clear || !checks_on)
     !(leave_now) || (to_tile == 2'd0));
 
-  record_order: assert property (@(posedge clk) disable iff (clear)
+  record_order: assert property (@(posedge clk) disable iff (clear || !checks_on)
     !(brec_push && brec_end));
 
-  drop_space: assert property (@(posedge clk) disable iff (clear)
+  drop_space: assert property (@(posedge clk) disable iff (clear || !checks_on)
     !(drop_push) || (drop_count < 3'(RECORDS) || drop_pop));
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      checks_on <= 1'b1;
+    end
+  end
 
 endmodule

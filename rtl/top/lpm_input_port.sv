@@ -27,6 +27,11 @@ module lpm_input_port (
   input  logic         head_pop
 );
 
+  // Assertions start at the first reset, because the registers that their
+  // disable condition reads start random before it. Synthesis drops this
+  // register with the assertions.
+  logic checks_on = 1'b0;
+
   localparam int DEPTH = 3;
   localparam int WIDTH = 512 + 64 + 2 + 1;
 
@@ -119,10 +124,16 @@ module lpm_input_port (
   assign head_last  = head[578];
 
   // Overflow and underflow
-  no_overflow: assert property (@(posedge clk) disable iff (rst)
+  no_overflow: assert property (@(posedge clk) disable iff (rst || !checks_on)
     !(push) || ((count != 2'(DEPTH)) || head_pop));
 
-  no_underflow: assert property (@(posedge clk) disable iff (rst)
+  no_underflow: assert property (@(posedge clk) disable iff (rst || !checks_on)
     !(head_pop) || (head_valid));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_on <= 1'b1;
+    end
+  end
 
 endmodule

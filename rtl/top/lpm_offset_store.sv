@@ -43,6 +43,11 @@ module lpm_offset_store (
   output logic [1:0]   bist_fail
 );
 
+  // Assertions start at the first reset, because the registers that their
+  // disable condition reads start random before it. Synthesis drops this
+  // register with the assertions.
+  logic checks_on = 1'b0;
+
   logic         clear;
   logic [511:0] holding;
   logic         busy;
@@ -195,10 +200,16 @@ module lpm_offset_store (
   // ===========================================================================
   // Assertions
   // ===========================================================================
-  load_when_free: assert property (@(posedge clk) disable iff (clear)
+  load_when_free: assert property (@(posedge clk) disable iff (clear || !checks_on)
     !(hold_load) || (hold_free && block_available));
 
-  release_of_used_block: assert property (@(posedge clk) disable iff (clear)
+  release_of_used_block: assert property (@(posedge clk) disable iff (clear || !checks_on)
     !(block_release) || (used_blocks != 7'd0));
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      checks_on <= 1'b1;
+    end
+  end
 
 endmodule

@@ -57,10 +57,19 @@ module lpm_output_port (
     if (head_from_spare) begin
       m_axis_bm_tdata <= spare_data;
       m_axis_bm_tkeep <= spare_keep;
-      m_axis_bm_tlast <= spare_last;
     end else if (head_load) begin
       m_axis_bm_tdata <= in_data;
       m_axis_bm_tkeep <= in_keep;
+    end
+  end
+
+  // TLAST is a control output, so it is known from reset on
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      m_axis_bm_tlast <= 1'b0;
+    end else if (head_from_spare) begin
+      m_axis_bm_tlast <= spare_last;
+    end else if (head_load) begin
       m_axis_bm_tlast <= in_last;
     end
   end

@@ -27,6 +27,11 @@ module lpm_page_table
   output logic [PAGES*PAGE_BITS-1:0]   page_link
 );
 
+  // Assertions start at the first reset, because the registers that their
+  // disable condition reads start random before it. Synthesis drops this
+  // register with the assertions.
+  logic checks_on = 1'b0;
+
   logic                                clear;
   logic [TILES-1:0]                    rel_valid_q;
   logic [TILES-1:0][PAGE_BITS-1:0]     rel_page_q;
@@ -190,23 +195,29 @@ module lpm_page_table
   // ===========================================================================
   // Assertions
   // ===========================================================================
-  open_with_spare: assert property (@(posedge clk) disable iff (clear)
+  open_with_spare: assert property (@(posedge clk) disable iff (clear || !checks_on)
     !(page_open) || (spare_valid));
 
-  leave_held_page: assert property (@(posedge clk) disable iff (clear)
+  leave_held_page: assert property (@(posedge clk) disable iff (clear || !checks_on)
     !(leave_q) || (hold[leave_page_q] && leave_page_q != writer_page));
 
-  add_to_held_page: assert property (@(posedge clk) disable iff (clear)
+  add_to_held_page: assert property (@(posedge clk) disable iff (clear || !checks_on)
     !(ref_add_valid) || (hold[ref_add_page]));
 
   always_ff @(posedge clk) begin
-    if (!clear) begin
+    if (!clear && checks_on) begin
       for (int i = 0; i < TILES; i++) begin
         release_of_used_page: assert (!rel_valid_q[i] || in_use[rel_page_q[i]]);
       end
       for (int p = 0; p < PAGES; p++) begin
         free_page_unused: assert (!(free[p] && (in_use[p] || hold[p])));
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      checks_on <= 1'b1;
     end
   end
 

@@ -31,6 +31,11 @@ module lpm_refill_port
   output logic [PAGE_BITS-1:0]      rel_page
 );
 
+  // Assertions start at the first reset, because the registers that their
+  // disable condition reads start random before it. Synthesis drops this
+  // register with the assertions.
+  logic checks_on = 1'b0;
+
   localparam int PADS        = 3;
   localparam int QUEUE_DEPTH = 8;
   localparam int BANKS       = 16;
@@ -230,13 +235,19 @@ module lpm_refill_port
   // The tile holds at most eight credits. A granted head leaves at the edge
   // that returns its credit, long before the credit can bring a new request
   // through the pads, so the queue never overflows.
-  queue_never_overflows: assert property (@(posedge clk) disable iff (rst)
+  queue_never_overflows: assert property (@(posedge clk) disable iff (rst || !checks_on)
     !(arrival && (&kept_valid)));
 
-  taken_from_head: assert property (@(posedge clk) disable iff (rst)
+  taken_from_head: assert property (@(posedge clk) disable iff (rst || !checks_on)
     !taken || queue_valid[0]);
 
-  grant_only_on_request: assert property (@(posedge clk) disable iff (rst)
+  grant_only_on_request: assert property (@(posedge clk) disable iff (rst || !checks_on)
     !request_granted || live_valid);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_on <= 1'b1;
+    end
+  end
 
 endmodule

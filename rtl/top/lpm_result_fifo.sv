@@ -15,6 +15,11 @@ module lpm_result_fifo #(
   output logic             full_next
 );
 
+  // Assertions start at the first reset, because the registers that their
+  // disable condition reads start random before it. Synthesis drops this
+  // register with the assertions.
+  logic checks_on = 1'b0;
+
   logic [DEPTH-1:0]            entry_valid;
   logic [DEPTH-1:0][WIDTH-1:0] entry_data;
   logic [DEPTH-1:0]            shifted_valid;
@@ -64,7 +69,13 @@ module lpm_result_fifo #(
   assign full_next  = next_valid[DEPTH-1];
 
   // Credit and ready flow control must keep this from overflowing
-  overflow_check: assert property (@(posedge clk) disable iff (clear)
+  overflow_check: assert property (@(posedge clk) disable iff (clear || !checks_on)
     !(push && shifted_valid[DEPTH-1]));
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      checks_on <= 1'b1;
+    end
+  end
 
 endmodule

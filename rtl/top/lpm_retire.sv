@@ -40,6 +40,11 @@ module lpm_retire
   output logic                sweep_busy
 );
 
+  // Assertions start at the first reset, because the registers that their
+  // disable condition reads start random before it. Synthesis drops this
+  // register with the assertions.
+  logic checks_on = 1'b0;
+
   typedef enum logic [2:0] {
     SWEEP,
     SWEEP_SETTLE,
@@ -264,11 +269,17 @@ module lpm_retire
   end
 
   // Pointer stays within the group being cleared
-  pointer_near_base: assert property (@(posedge clk) disable iff (clear)
+  pointer_near_base: assert property (@(posedge clk) disable iff (clear || !checks_on)
     SEQ_BITS'(retire_tag - window_base) <= SEQ_BITS'(128));
 
   // A batch ends inside the reorder window
-  batch_end_in_window: assert property (@(posedge clk) disable iff (clear)
+  batch_end_in_window: assert property (@(posedge clk) disable iff (clear || !checks_on)
     !(bend_valid) || (SEQ_BITS'(bend_last_tag - window_base) < SEQ_BITS'(WINDOW_ROWS)));
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      checks_on <= 1'b1;
+    end
+  end
 
 endmodule

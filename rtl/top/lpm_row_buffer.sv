@@ -26,6 +26,11 @@ module lpm_row_buffer (
   output logic [15:0]        bist_fail
 );
 
+  // Assertions start at the first reset, because the registers that their
+  // disable condition reads start random before it. Synthesis drops this
+  // register with the assertions.
+  logic checks_on = 1'b0;
+
   localparam int BANKS     = 16;
   localparam int WORD_BITS = 128;
 
@@ -95,7 +100,13 @@ module lpm_row_buffer (
   // ===========================================================================
   // Assertions
   // ===========================================================================
-  write_excludes_read: assert property (@(posedge clk) disable iff (rst)
+  write_excludes_read: assert property (@(posedge clk) disable iff (rst || !checks_on)
     (bank_write & bank_read) == '0);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_on <= 1'b1;
+    end
+  end
 
 endmodule

@@ -34,6 +34,11 @@ module lpm_row_former
   output logic                idle
 );
 
+  // Assertions start at the first reset, because the registers that their
+  // disable condition reads start random before it. Synthesis drops this
+  // register with the assertions.
+  logic checks_on = 1'b0;
+
   localparam logic [32:0] LONG_BIAS = 33'h0_8000_0000 - 33'(MAX_ROW_BYTES);
 
   // Read stage
@@ -262,10 +267,16 @@ module lpm_row_former
   // ===========================================================================
   // Assertions
   // ===========================================================================
-  accept_offered_rows: assert property (@(posedge clk) disable iff (clear)
+  accept_offered_rows: assert property (@(posedge clk) disable iff (clear || !checks_on)
     !(form_accept) || (form_valid[0]));
 
-  record_space: assert property (@(posedge clk) disable iff (clear)
+  record_space: assert property (@(posedge clk) disable iff (clear || !checks_on)
     !(brec_push) || (record_count < 3'd4 || (read_grant && quad_ends_batch)));
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      checks_on <= 1'b1;
+    end
+  end
 
 endmodule

@@ -28,6 +28,11 @@ module lpm_tile_select
   output logic                         idle
 );
 
+  // Assertions start at the first reset, because the registers that their
+  // disable condition reads start random before it. Synthesis drops this
+  // register with the assertions.
+  logic checks_on = 1'b0;
+
   localparam int DEPTH       = 4;
   localparam int CREDITS     = 4;
   localparam int ENTRY_BITS  = PAGE_BITS + 10 + 15 + TAG_BITS;
@@ -272,7 +277,7 @@ module lpm_tile_select
   // Assertions
   // ===========================================================================
   always_ff @(posedge clk) begin
-    if (!clear) begin
+    if (!clear && checks_on) begin
       for (int t = 0; t < TILES; t++) begin
         send_with_credit: assert (!sent_tile[t] || credit[t] != 3'd0);
         credit_in_range: assert (credit[t] <= 3'(CREDITS));
@@ -280,7 +285,13 @@ module lpm_tile_select
     end
   end
 
-  distinct_tiles: assert property (@(posedge clk) disable iff (clear)
+  distinct_tiles: assert property (@(posedge clk) disable iff (clear || !checks_on)
     $onehot0(first) && $onehot0(second) && (first & second) == '0);
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      checks_on <= 1'b1;
+    end
+  end
 
 endmodule

@@ -78,6 +78,11 @@ module lpm_writer
   output logic [4:0]            err_flags
 );
 
+  // Assertions start at the first reset, because the registers that their
+  // disable condition reads start random before it. Synthesis drops this
+  // register with the assertions.
+  logic checks_on = 1'b0;
+
   localparam int RECORD_SLOTS = 4;
   localparam logic [32:0] LONG_BIAS = 33'h0_8000_0000 - 33'(MAX_ROW_BYTES);
 
@@ -779,10 +784,16 @@ module lpm_writer
   // ===========================================================================
   // Assertions
   // ===========================================================================
-  record_credit: assert property (@(posedge clk) disable iff (clear)
+  record_credit: assert property (@(posedge clk) disable iff (clear || !checks_on)
     (drop_credit <= 3'(RECORD_SLOTS)) && (brec_credit <= 3'(RECORD_SLOTS)));
 
-  page_when_needed: assert property (@(posedge clk) disable iff (clear)
+  page_when_needed: assert property (@(posedge clk) disable iff (clear || !checks_on)
     !(pop_bytes_keep && need_page) || (spare_valid));
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      checks_on <= 1'b1;
+    end
+  end
 
 endmodule
