@@ -43,3 +43,11 @@ load_ff    = 5.0
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 reason = "scan flops are swapped in and chains stitched in layout; the RTL ties scan_out low"
+
+# ---------------------------------------------------------------------------
+# Unread ports
+# ---------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "a port of the tile's plan that no tile logic reads: the clock gates take their test enable from scan_en, and the reset comes synchronous from the top"

@@ -19,6 +19,9 @@ module lpm_tb;
   // March C-: 10 operations on each of 256 addresses
   localparam longint MARCH_CYCLES = 2560;
 
+  // Row buffer: 64 pages of 1 KiB
+  localparam int BUFFER_BYTES = 65536;
+
   // =========================================================================
   // Ports
   // =========================================================================
@@ -1072,11 +1075,32 @@ module lpm_tb;
   // -------------------------------------------------------------------------
   // backpressure: output held past the reorder window
   // -------------------------------------------------------------------------
-  int long_row_bytes = 16000;
+  int long_row_bytes    = 16000;
+  int dropped_row_bytes = 100000;
+
+  // Whole pages, so that the next batch starts on a page boundary
+  function automatic void pad_to_page(lpm_batch batch);
+    int rest;
+    rest = batch.data.size() % 1024;
+    if (rest != 0)
+      batch.add_filled_row(1024 - rest, "#");
+  endfunction
+
+  // Output held and the reorder window filled with one-byte rows
+  task automatic fill_window();
+    lpm_batch filler;
+    sink_mode = SINK_HOLD;
+    filler = new();
+    for (int r = 0; r < WINDOW_ROWS; r++)
+      filler.add_filled_row(1, "#");
+    send_batch(filler, 256, 0);
+    wait_source_empty();
+  endtask
 
   task automatic test_backpressure();
     lpm_batch   batch;
     lpm_bytes_t row;
+    longint     taken_before;
 
     cycle_limit = 120000;
     send_like("%ab%", 1'b0);
@@ -1096,8 +1120,10 @@ module lpm_tb;
         batch.add_row(row);
       end
     end
+    pad_to_page(batch);
     send_batch(batch, 64, 0);
     batch = random_batch(300, 0, 30);
+    pad_to_page(batch);
     send_batch(batch);
 
     // Hold past 8,192 rows, then release
@@ -1116,9 +1142,56 @@ module lpm_tb;
     // Random tready on ordinary traffic
     for (int i = 0; i < 6; i++) begin
       batch = random_batch(random.range(50, 300), 0, 80);
+      pad_to_page(batch);
       send_batch(batch);
     end
     wait_idle();
+
+    // Behind a held window the buffer takes 64 KiB again, so every page
+    // that the traffic above used has come back
+    fill_window();
+    batch = new();
+    for (int r = 0; r < 200; r++) begin
+      row = rowgen.row(random.range(380, 420), 30);
+      batch.add_row(row);
+    end
+    taken_before = bytes_beats_taken;
+    send_batch(batch, 48, 3);
+    while (stall_run < 200 && source.size() > 0)
+      @(posedge clk);
+    $display("backpressure: input stopped at cycle %0d after %0d byte beats of 400-byte rows",
+             cycle, bytes_beats_taken - taken_before);
+    if (source.size() == 0)
+      fail("backpressure: the row buffer never filled");
+    if (bytes_beats_taken - taken_before < BUFFER_BYTES / 64)
+      fail($sformatf("backpressure: the buffer held only %0d byte beats of %0d",
+                     bytes_beats_taken - taken_before, BUFFER_BYTES / 64));
+    sink_mode = SINK_READY;
+    wait_idle();
+
+    // A long error row behind a held window: its beats are dropped as they
+    // arrive and take no buffer space, so the input never stops
+    fill_window();
+    batch = new();
+    for (int r = 0; r < 3; r++) begin
+      row = rowgen.row(random.range(1, 40), 50);
+      batch.add_row(row);
+    end
+    batch.add_filled_row(dropped_row_bytes, "a");
+    for (int r = 0; r < 12; r++) begin
+      row = rowgen.row(random.range(1, 40), 50);
+      batch.add_row(row);
+    end
+    send(serialize_offsets_first(batch));
+    while (stall_run < 200 && (source.size() > 0 || loaded))
+      @(posedge clk);
+    if (source.size() > 0 || loaded)
+      fail($sformatf("backpressure: input stopped inside a %0d-byte error row behind a held window",
+                     dropped_row_bytes));
+    sink_mode = SINK_READY;
+    wait_idle();
+    tap.load_ir(tap.IR_ERR_STATUS);
+    check_flags("after a long row behind a held window");
   endtask
 
   // -------------------------------------------------------------------------
@@ -1164,9 +1237,12 @@ module lpm_tb;
   endtask
 
   // -------------------------------------------------------------------------
-  // longrows: uniform 4 KiB rows and a writer pause in a fresh page
+  // longrows: long rows, one row for every engine, engines on one bank
   // -------------------------------------------------------------------------
-  int long_rows = 28;
+  int long_rows    = 28;
+  int spread_bytes = 960;
+  int spread_gap   = 16;
+  int rush_rounds  = 4;
 
   function automatic lpm_bytes_t needle_row(int length, int at);
     lpm_bytes_t text;
@@ -1179,6 +1255,50 @@ module lpm_tb;
         text[at + i] = needle[i];
     return text;
   endfunction
+
+  // Rows of '%a%b%c%d%e%f%g%h%' with each of the eight letters once, in
+  // its own eighth of the row, over letters after 'h'. Every eighth then
+  // decides the result, so a word read from the wrong place changes it.
+  function automatic lpm_bytes_t spaced_row(int length);
+    lpm_bytes_t text;
+    int         span;
+    for (int i = 0; i < length; i++)
+      text.push_back(8'("i" + random.range(0, 17)));
+    span = length / 8;
+    for (int i = 0; i < 8; i++)
+      text[span * i + random.range(0, span - 1)] = 8'("a" + i);
+    return text;
+  endfunction
+
+  // One row for every engine, 256 bytes each on 256-byte boundaries and
+  // all dispatchable at once, so that every engine reads the banks in turn
+  // with the others. 64 KiB of rows of 128 bytes follow at shifting word
+  // phases and write the banks meanwhile.
+  task automatic bank_rush();
+    lpm_batch   batch;
+    lpm_bytes_t row;
+    lpm_items_t items;
+    batch = new();
+    batch.add_empty_rows(16);
+    for (int r = 0; r < TILES * ENGINES; r++) begin
+      row = spaced_row(256);
+      batch.add_row(row);
+    end
+    items.push_back(offsets_item(batch, 0));
+    for (int n = 0; n < (batch.data.size() + 63) / 64; n++)
+      items.push_back(bytes_item(batch, n));
+    for (int k = 1; k < (batch.rows() + 15) / 16; k++)
+      items.push_back(offsets_item(batch, k));
+    send(items);
+    batch = new();
+    while (batch.data.size() < BUFFER_BYTES) begin
+      row = spaced_row(128);
+      batch.add_row(row);
+      batch.add_filled_row(16 * random.range(1, 3), "z");
+    end
+    send_batch(batch);
+    wait_idle();
+  endtask
 
   task automatic test_longrows();
     lpm_batch   batch;
@@ -1229,6 +1349,44 @@ module lpm_tb;
     items[1 + 65].gap = 200;
     send(items);
     wait_idle();
+
+    // One row for every engine. The bytes of all the rows come first, then
+    // offsets beats that each describe two of them among empty rows, spaced
+    // so that the load reports are current at every choice. Each row then
+    // finds an engine with nothing queued, and the batch ends before any
+    // engine could have run two rows in turn.
+    batch = new();
+    batch.add_empty_rows(16);
+    for (int r = 0; r < TILES * ENGINES; r++) begin
+      row = needle_row(spread_bytes, random.chance(50) ? random.range(0, spread_bytes - 6) : -1);
+      if (r % 2 == 0)
+        batch.add_empty_rows(14);
+      batch.add_row(row);
+    end
+    items.delete();
+    items.push_back(offsets_item(batch, 0));
+    for (int n = 0; n < (batch.data.size() + 63) / 64; n++)
+      items.push_back(bytes_item(batch, n));
+    items.push_back(offsets_item(batch, 1));
+    items[items.size() - 1].mark = 3;
+    for (int k = 2; k < (batch.rows() + 15) / 16; k++) begin
+      items.push_back(offsets_item(batch, k));
+      items[items.size() - 1].gap = spread_gap;
+    end
+    send(items);
+    while (!mark_cycle.exists(3))
+      @(posedge clk);
+    wait_idle();
+    $display("longrows: %0d rows of %0d bytes done %0d cycles after their first offsets beat",
+             TILES * ENGINES, spread_bytes, cycle - mark_cycle[3]);
+    if (cycle - mark_cycle[3] >= 2 * spread_bytes)
+      fail($sformatf("longrows: %0d rows took %0d cycles, as long as two rows in turn on one engine",
+                     TILES * ENGINES, cycle - mark_cycle[3]));
+
+    // Engines together on one bank, with input writes
+    send_like("%a%b%c%d%e%f%g%h%", 1'b0);
+    for (int i = 0; i < rush_rounds; i++)
+      bank_rush();
   endtask
 
   // -------------------------------------------------------------------------
@@ -1551,7 +1709,11 @@ module lpm_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("workload_beats=%d", workload_beats));
     void'($value$plusargs("long_row_bytes=%d", long_row_bytes));
+    void'($value$plusargs("dropped_row_bytes=%d", dropped_row_bytes));
     void'($value$plusargs("long_rows=%d", long_rows));
+    void'($value$plusargs("spread_bytes=%d", spread_bytes));
+    void'($value$plusargs("spread_gap=%d", spread_gap));
+    void'($value$plusargs("rush_rounds=%d", rush_rounds));
 
     random = new(longint'(seed) * 1000 + longint'(test_name.len()) * 7 + longint'(test_name[0]));
     rowgen = new(random);
