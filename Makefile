@@ -8,6 +8,8 @@ include tools/flow.mk
 include flow/stamps.mk
 include flow/tile.mk
 include flow/top.mk
+include scripts/checks_scan.mk
+include scripts/checks_sta.mk
 
 .PHONY: all lint bench designs model-check ci signoff clean
 

@@ -1,0 +1,336 @@
+=============================
+Flat timing and layout checks
+=============================
+
+1. Checks
+=========
+
+Four checks judge what the sign-off command leaves out at the top, where
+each tile stands as its Liberty view: timing through both levels at once,
+the clock from the ``clk`` pin to every flop, the SLVT share and the
+floorplan figures. They are make targets of ``scripts/checks_sta.mk``, run
+in OpenSTA and OpenROAD, and write their reports under ``build/checks/``.
+Each target fails when a limit is missed, an input is missing, or a report
+has no verdict line. The checks are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - Target
+     - Reads
+     - Fails on
+   * - ``flat-timing``
+     - Top netlist, tile netlist linked under ``u_tile_0`` to ``u_tile_7``,
+       the top's SPEF and the tile's SPEF (``read_spef -path`` for each
+       instance), ``constraints/lpm_top_MODE.sdc``; one session for each of
+       the four modes at SS and at FF
+     - Negative setup or hold slack on an item that ``PENDING_OK`` does not
+       name, or a driver that a given SPEF does not annotate
+   * - ``clock-check``
+     - The same design in mode ``func`` at SS, clocks propagated
+     - Latest flop more than 650 ps from the ``clk`` pin, more than 120 ps
+       between the earliest and the latest flop, or an SRAM without a clock
+   * - ``vt-check``
+     - Both netlists
+     - SLVT cells over 28% of the standard cells of the tile, of the top's
+       own cells, or of the whole with the tile counted eight times
+   * - ``util-check``
+     - Tile DEF of its last stage, top DEF, tile LEF
+     - Tile utilization more than 3 points from 68%, and the other checks
+       of ``scripts/check_floorplan.tcl``; a channel between neighbouring
+       tiles wider than 12 um
+
+The tile's utilization is computed by ``scripts/check_floorplan.tcl``, which
+``util-check`` runs on the tile's last stage, so the figure has one
+definition: cell area without fill and decap over the core area. The
+channel measurement is new and lives in ``scripts/utilization.tcl``.
+
+2. Inputs
+=========
+
+By default the checks read the hand-off netlists (``make tile-netlist
+top-netlist``) and, for a level whose last stage is ``6_final``, the
+flow's ``6_final_slow.spef`` and ``6_final_fast.spef``. With
+``TOP_SIGNOFF_OUT`` or ``TILE_SIGNOFF_OUT`` set to a sign-off run's
+folder, its ``layout/final.v`` and ``parasitics/SS.spef`` and ``FF.spef``
+are read instead. Every name can be set alone (``FLAT_TOP_NETLIST``,
+``FLAT_TILE_SPEF_SS`` and so on). The checks build no input, because a
+make rule for one would start the layout flow. A hand-off netlist or a DEF
+that is older than the database it was written from fails instead, and a
+SPEF from another run is caught because every driver of a level with a
+SPEF must be annotated.
+
+Clocks are ideal while either level's last stage comes before the clock
+tree, and propagated after it. ``clock-check`` always propagates them.
+``PENDING_OK`` takes glob patterns of items such as ``hold/*/FF``. The
+sessions are independent, and ``make -j4 flat-timing`` runs four at once.
+
+3. Results
+==========
+
+The results below are from a snapshot in ``build/checks/inputs/``: the
+tile routed at 12:31 (``6_final``, 26,122 cells, with its SPEF) under the
+top's placed netlist, which has no SPEF and no clock tree. Wires of the
+top are therefore not timed, and ideal clocks leave the top's hold and the
+clock check without meaning until the top is routed. The tile LEF of that
+run had been replaced by a later tile run, so ``lpm_tile_1231.lef`` was
+written from the snapshot's tile DEF (``write_abstract_lef``, 84.456 x
+70.47 um) to match the placed top.
+
+The flat slack of each mode and corner is listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup SS (ps)
+     - Hold SS (ps)
+     - Setup FF (ps)
+     - Hold FF (ps)
+   * - ``func``
+     - +25.8
+     - +32.4
+     - +183.8
+     - -13.5 (98 endpoints)
+   * - ``shift``
+     - +197.4
+     - +32.4
+     - +282.1
+     - -13.5 (98 endpoints)
+   * - ``capture``
+     - +25.8
+     - +32.4
+     - +183.8
+     - -13.5 (98 endpoints)
+   * - ``mbist``
+     - +25.8
+     - +32.4
+     - +183.8
+     - -13.5 (98 endpoints)
+
+The worst paths across a tile edge are listed below, setup at SS and hold
+at FF. The setup path runs from a crossbar data register into a tile's
+refill input through eight buffers on the top's side.
+
+::
+
+  +157.4  u_crossbar.rddata_data[490] -> u_tile_3/rddata_data_q[106]   (func, SS)
+   +39.9  u_tile_1/u_refill_arbiter.rdreq_engine[3] -> u_crossbar.g_port[1].u_port.spine[16]/SI   (hold, FF)
+
+Hold at FF misses by up to 13.5 ps (98 endpoints) in every mode. The worst
+ten are the top's registers into SRAM inputs (``ce_in``, ``wen_in``,
+``wdata_in``), which the placed top has not yet had hold repair for. Paths
+across a tile edge keep +39.9 ps.
+
+The other checks gave these figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+     - Limit
+     - Result
+   * - SLVT share, tile / top / whole
+     - 0% / 0% / 0% (RVT and LVT only)
+     - 28%
+     - pass
+   * - Tile utilization, routed
+     - 70.3%
+     - 68% within 3 points
+     - pass
+   * - Tile outline, routed
+     - 1.205:1
+     - 1.2:1
+     - pass
+   * - Channels, placed top with its own tile LEF
+     - 11.976 um
+     - 12 um
+     - pass
+   * - Clock insertion, placed top
+     - 26.1 ns (no tree at the top)
+     - 650 ps
+     - fail, expected before the tree
+   * - Clock skew inside each tile
+     - 21.7 ps
+     - 120 ps overall
+     - for information
+
+The clock check means little until the top has its tree. Inside each routed
+tile the flops span 21.7 ps. Timed alone, with its own SDC and SPEF, the
+tile has 177.6 to 187.0 ps from its ``clk`` pin to its flops (9.5 ps of
+skew), inside the planned tile share of 200 ps.
+
+4. Checks seen to fail
+======================
+
+Each check was run once on a bad input, as listed below. The doctored
+files are in ``build/checks/doctored/``, and the commands ran from the
+project's root with ``M='make -f Makefile -f scripts/checks_sta.mk'`` and
+``I=build/checks/inputs``.
+
+4.1 Flat timing
+---------------
+
+Eight buffers on the worst path across a tile edge were made ``HB4xp67``
+delay cells in a copy of the top netlist (``lpm_top_slow_path.v``). The
+check failed, and passed as pending once the item was named:
+
+::
+
+  $M flat-timing FLAT_MODES=func FLAT_CORNERS=SS CHECKS_DIR=build/checks/demo_slow \
+     FLAT_TOP_NETLIST=build/checks/doctored/lpm_top_slow_path.v \
+     FLAT_TILE_NETLIST=$I/lpm_tile_6_final.v FLAT_TILE_SPEF_SS=$I/lpm_tile_6_final_slow.spef
+  setup/func/SS          -504.3       -504.3          1  FAIL
+  flat_timing func SS: FAIL setup/func/SS
+  make: *** [scripts/checks_sta.mk:109: flat-timing] Error 1
+
+  (the same with PENDING_OK=setup/func/SS)
+  setup/func/SS          -504.3       -504.3          1  pending
+  flat_timing func SS: pending setup/func/SS          (exit 0)
+
+  (the snapshot at FF with PENDING_OK='hold/*/FF')
+  hold/func/FF            -13.5       -241.3         98  pending
+  flat_timing func FF: pending hold/func/FF           (exit 0)
+
+The tile netlist of a later tile run against the SPEF of the earlier one
+stops the session before timing, and the target fails for want of a
+verdict:
+
+::
+
+  $M flat-timing FLAT_MODES=func FLAT_CORNERS=SS CHECKS_DIR=build/checks/demo_spef \
+     FLAT_TOP_NETLIST=$I/lpm_top_3_place.v FLAT_TILE_NETLIST=$I/lpm_tile_6_final_1312.v \
+     FLAT_TILE_SPEF_SS=$I/lpm_tile_6_final_slow.spef
+  flat_timing: 303744 drivers in the tiles unannotated, so a SPEF is not its netlist's: ...
+  flat_timing build/checks/demo_spef/flat/func_SS.rpt: FAIL, no verdict
+  make: *** [scripts/checks_sta.mk:109: flat-timing] Error 1
+
+The snapshot itself fails hold at FF in every mode (section 3). On the
+working tree at 14:20 the default inputs were stale, and every target that
+reads the top's netlist or DEF stopped before its tool ran:
+
+::
+
+  $M vt-check
+  build/top/lpm_top.v is older than build/top/results/asap7/lpm_top/base/3_place.odb: write it again
+  make: *** [scripts/checks_sta.mk:81: netlists-fresh] Error 1
+
+  $M util-check
+  build/top/results/asap7/lpm_top/base/3_place.odb.def is older than build/top/results/asap7/lpm_top/base/3_place.odb: write it again
+  make: *** [scripts/checks_sta.mk:151: util-check] Error 1
+
+4.2 Clock tree
+--------------
+
+The placed top has no clock tree, so one unbuffered net drives all 16,914
+of its flops and the eight tile clock pins. The check failed on it, and
+passed only with both limits raised far beyond the specification's:
+
+::
+
+  $M clock-check FLAT_TOP_NETLIST=$I/lpm_top_3_place.v FLAT_TILE_NETLIST=$I/lpm_tile_6_final.v \
+     FLAT_TILE_SPEF_SS=$I/lpm_tile_6_final_slow.spef
+  FAIL insertion delay   26097.4 ps, at most 650 ps
+  FAIL skew               2908.4 ps, at most 120 ps
+  clock_tree: FAIL
+  make: *** [scripts/checks_sta.mk:125: clock-check] Error 1
+
+  (the same with CLOCK_MAX_INSERTION=30000 CLOCK_MAX_SKEW=3000)
+  ok   insertion delay   26097.4 ps, at most 30000 ps
+  ok   skew               2908.4 ps, at most 3000 ps
+  clock_tree: pass
+
+4.3 SLVT share
+--------------
+
+Every RVT cell of the tile was renamed to its SLVT twin in a copy of the
+tile netlist (``lpm_tile_slvt.v``):
+
+::
+
+  $M vt-check FLAT_TOP_NETLIST=$I/lpm_top_3_place.v \
+     FLAT_TILE_NETLIST=build/checks/doctored/lpm_tile_slvt.v CHECKS_DIR=build/checks/demo
+  tile           26122         0      4466     21656         0       0    82.90  FAIL
+  whole         311632     65814     72570    173248         0       0    55.59  FAIL
+  vt_share: FAIL
+  make: *** [scripts/checks_sta.mk:137: vt-check] Error 1
+
+4.4 Utilization and channels
+----------------------------
+
+A copy of the tile settings with ``TILE_UTILIZATION = 64`` failed the
+utilization line, and a copy of the top DEF with ``u_tile_1`` moved 3 um
+east failed the channel between ``u_tile_0`` and ``u_tile_1``:
+
+::
+
+  $M util-check TILE_CHECK_DEF=$I/lpm_tile_6_final.odb.def TOP_CHECK_DEF=$I/lpm_top_3_place.odb.def \
+     TILE_LEF=$I/lpm_tile_1231.lef TILE_CONFIG=build/checks/doctored/tile_config_util64.mk
+  FAIL utilization            70.3% of the core, target 64% within 3 points
+  check_floorplan: 1 checks failed
+  make: *** [scripts/checks_sta.mk:153: util-check] Error 1
+
+  $M util-check TILE_CHECK_DEF=$I/lpm_tile_6_final.odb.def \
+     TOP_CHECK_DEF=build/checks/doctored/lpm_top_tile1_east.def TILE_LEF=$I/lpm_tile_1231.lef
+  u_tile_0     u_tile_1      207.630       14.976  FAIL
+  Widest channel 14.976 um, at most 12 um
+  channels: FAIL
+  make: *** [scripts/checks_sta.mk:155: util-check] Error 1
+
+5. Run time and memory
+======================
+
+The figures were taken with other layout runs on the machine, at a load
+average near 30.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Time
+     - Memory
+   * - ``flat-timing``, one session
+     - 4.0 to 7.2 min, of which about 1 min reads the tile SPEF eight times
+     - 2.6 GB
+   * - ``flat-timing``, eight sessions at ``-j3``
+     - 16 min
+     - 7.8 GB
+   * - ``clock-check``, placed top
+     - 8 to 10 min
+     - 3.6 GB
+   * - ``vt-check``
+     - 30 to 50 s
+     - 0.8 GB
+   * - ``util-check``
+     - 15 s
+     - 0.3 GB
+
+On the placed top, ``clock-check`` spends 7 minutes in the SDC's search
+for the register nearest the mean clock arrival, because one unbuffered
+net clocks every flop.
+
+6. Open points
+==============
+
+- Flat timing with the top routed and its clock tree built has not been
+  run, because the top had no ``6_final`` database or SPEF yet (its layout
+  was restarted at 14:15). With the tile's SPEF alone, 2,664 drivers on
+  nets across a tile edge are partly annotated, and the report's header
+  counts them without judging them. How these nets come out once the
+  top's SPEF is read too is to be seen in that header.
+- The port budgets in the SDC count from the register nearest the mean
+  clock arrival. In a flat session that mean includes the tiles' 38,240
+  flops, so port paths can differ from sign-off's by the difference of
+  the two means.
+- ``util-check`` reads the tile LEF named by ``TILE_LEF``, which must be
+  the abstract that the top's layout was built from. Against the tile of
+  the 13:12 run (85.914 um wide) the placed top reads 10.518 um channels.
+- The tile routed at 12:31 is at 70.3%, 2.3 points above the 68% target,
+  which the 3-point window of ``check_floorplan.tcl`` lets pass. The tile
+  routed at 13:12, with more room for layout growth, is at 68.2% (core
+  83.754 x 69.660 um, 1.202:1) and 26,425 cells, none of them SLVT.
+  Under the same placed top in mode ``func`` it gives +13.8 ps of setup at
+  SS, inside an engine (``pending_length`` to ``fetch_end``), and the same
+  hold misses at the top's SRAM inputs at FF.
