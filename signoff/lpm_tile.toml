@@ -51,3 +51,12 @@ reason = "scan flops are swapped in and chains stitched in layout; the RTL ties 
 what   = "unread_input"
 names  = ["test_mode"]
 reason = "a port of the tile's plan that no tile logic reads: the clock gates take their test enable from scan_en, and the reset comes synchronous from the top"
+
+# ---------------------------------------------------------------------------
+# Power window
+# ---------------------------------------------------------------------------
+# Power and IR drop are judged over the virus run's burst, which the bench
+# bounds by these figures, and not over the fill that comes before it.
+[power]
+from_ns = "virus_start_ns"
+to_ns   = "virus_end_ns"
