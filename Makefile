@@ -10,6 +10,7 @@ include flow/tile.mk
 include flow/top.mk
 include scripts/checks_scan.mk
 include scripts/checks_sta.mk
+include scripts/checks_power.mk
 
 .PHONY: all lint bench designs model-check ci signoff clean
 
