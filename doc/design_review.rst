@@ -44,7 +44,8 @@ and of the Tewkesbury-LPM Specification. The testbench runs are named by their
      - Retirement clears each group's valid bits, and both valid banks are
        swept to 0 after every ``rst_n`` and MBIST run with the input not
        ready.
-     - ``reset``, ``mbist``, four-state reset simulation (still to come)
+     - ``reset``, ``mbist``, four-state reset simulation of the netlists
+       (``make xcheck``)
    * - DR-4
      - A 100-row batch followed by a configuration hung, because rows 64 to
        99 waited for rows 100 to 127, which could only come after the
@@ -74,8 +75,8 @@ and of the Tewkesbury-LPM Specification. The testbench runs are named by their
      - Serious, blocks the power-virus target
      - The virus is a burst released on a full buffer, and it prints
        ``virus_start_ns`` and ``virus_end_ns`` to bound the power window.
-     - ``virus``, power ratio script on the first routed netlist (still to
-       come)
+     - ``virus``, power ratio on the final netlists (``make virus-ratio``),
+       which gives 0.975 and misses the target (open)
    * - DR-8
      - Sixty-four back-to-back offsets beats before 1,024 byte beats gave
        54.4 B/cycle, because two 64-bit banks take 128 bits a cycle.
@@ -114,8 +115,9 @@ and of the Tewkesbury-LPM Specification. The testbench runs are named by their
      - Serious, blocks scan
      - Every tck flop stays off the chains and out of their balance, and the
        TAP runs cover them.
-     - ``mbist`` and ``reset`` for the TAP, scan shift simulation through
-       every chain (still to come)
+     - ``mbist`` and ``reset`` for the TAP, chain check and scan shift
+       simulation through every chain (``make chains-check``,
+       ``tile-scan-shift``, ``top-scan-shift``)
    * - DR-13
      - 10,000 flops in 20 chains is exactly 500 a chain, and the named
        registers already passed 10,700.
@@ -180,9 +182,11 @@ and of the Tewkesbury-LPM Specification. The testbench runs are named by their
 2. Open Items
 =============
 
-The covering checks still to come are the four-state reset simulation (DR-3),
-the power ratio of ``virus`` over ``workload`` on the first routed netlist
-(DR-7) and the scan shift simulation through every chain (DR-12). The first
+Every covering check now exists. DR-7 stays open: the power ratio of
+``virus`` over ``workload`` is 0.975 against 1.3, because at 8 engines a tile
+the workload already keeps an engine busy in 85% of cycles, against 92% in
+the burst. The four-state reset simulation found the bitmap stream's TLAST
+unknown after reset, and its register now has a reset (DR-3). The first
 synthesis and placement has covered DR-6 and DR-13, and every other finding
 is covered by the testbench runs and the RTL assertions, which are on in
 every run.
