@@ -181,7 +181,7 @@ The 22 SRAMs count 96 mW in that analysis.
 8. Test Hookup
 ==============
 
-The scan ports are 126 chains in and out, 38 of the top and 11 for each tile,
+The scan ports are 130 chains in and out, 42 of the top and 11 for each tile,
 with at most 500 flops a chain. ``test_mode`` is 1 and
 ``scan_en`` switches between shift at up to 200 MHz and capture at 680 ps, both
 on ``clk``. The TAP flops are on no chain.

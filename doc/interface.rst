@@ -123,12 +123,12 @@ and TREADY both high.
      - 1 while the chains shift
    * - ``scan_in``
      - in
-     - 126
+     - 130
      - clk
      - Chain inputs (section 6)
    * - ``scan_out``
      - out
-     - 126
+     - 130
      - clk
      - Chain outputs (section 6)
 
@@ -136,7 +136,7 @@ All outputs on ``clk`` come straight from flops, except that
 ``s_axis_row_tready`` and ``m_axis_bm_tvalid`` are each gated by the
 synchronized reset (section 7.1). No output depends combinationally on a
 stream input. The scan port width is the top's chain count plus 8 times the
-tile's, 38 + 8 x 11 = 126.
+tile's, 42 + 8 x 11 = 130.
 
 2. Row Stream
 =============

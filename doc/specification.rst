@@ -945,8 +945,9 @@ count from the mean clock arrival at the port registers.
 
 Chain counts follow from the synthesized flop counts with a margin of 10%
 over 500 flops, as listed below (synthesis of each level, runs/ record
-'Synthesis'). The top's count leaves out the 108 flops that stay off the
-chains, of 17,020 registers in all.
+'Synthesis'). The top's count leaves out the 112 flops that stay off the
+chains (the tck flops and the reset synchronizers), of 18,733 registers in
+all.
 
 .. list-table::
    :header-rows: 1
@@ -963,12 +964,12 @@ chains, of 17,020 registers in all.
      - 435
      - 5,000
    * - Top
-     - 16,912
-     - 38
-     - 446
-     - 17,272
+     - 18,621
+     - 42
+     - 444
+     - 19,090
 
-The longest chain loads in 2.25 us at 200 MHz.
+The longest chain loads in 2.22 us at 200 MHz.
 
 12. Budgets
 ===========

@@ -11,6 +11,7 @@ TOP_RTL      := rtl/common/lpm_pkg.sv $(filter-out rtl/common/lpm_pkg.sv,$(sort 
                 $(sort $(wildcard rtl/top/*.sv))
 TOP_SDC      := $(sort $(wildcard constraints/lpm_top*.sdc))
 TOP_CONFIG   := flow/top/config.mk
+TOP_ROUTING  := flow/top/clock_route.mk
 TOP_HOOKS    := $(addprefix flow/top/,outline.tcl macros.tcl tapcell.tcl pdn.tcl check_grid.tcl pins.tcl) \
                 flow/tile/scan_swap.tcl
 TOP_WORK     := build/top
@@ -36,7 +37,8 @@ TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
              TILE_SLOW_LIB=$(abspath $(TILE_SLOW_LIB)) TILE_FAST_LIB=$(abspath $(TILE_FAST_LIB)) \
              -o $(CURDIR)/$(TOP_NETLIST) -o $(CURDIR)/$(TOP_RESULTS)/1_2_yosys.sdc
 
-.PHONY: top-synth top-floorplan top-place top-sources top-picture top-grid top-check top-early
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-gds top-sources \
+        top-picture top-grid top-check top-early
 
 # ---------------------------------------------------------------------------
 # Synthesis
@@ -76,7 +78,8 @@ $(TOP_RESULTS)/2_floorplan.odb: $(call stamp,top_floorplan)
 top-place: $(TOP_RESULTS)/3_place.odb.def $(TOP_WORK)/lpm_top_paths.txt top-picture top-grid
 
 $(eval $(call stage_stamp,top_place,$(TOP_RESULTS)/2_floorplan.odb $(TOP_SDC) $(TOP_CONFIG) \
-                          flow/top/pins.tcl flow/place_repair.tcl $(TILE_VIEWS), \
+                          flow/top/pins.tcl flow/place_repair.tcl flow/top/scan.tcl flow/scan_stitch.tcl \
+                          $(TILE_VIEWS), \
                           $(KIT_SETTINGS)))
 
 $(TOP_RESULTS)/3_place.odb: $(call stamp,top_place)
@@ -89,11 +92,65 @@ $(TOP_WORK)/lpm_top_paths.txt: $(call stamp,top_paths)
 	  REPORT_STAGE=3_place REPORT_FILE=$(CURDIR)/$@
 
 # ---------------------------------------------------------------------------
+# Clock tree: own trunk, register tree, SRAM clocks, repair
+# ---------------------------------------------------------------------------
+top-cts: $(TOP_RESULTS)/4_cts.odb
+
+$(eval $(call stage_stamp,top_cts,$(TOP_RESULTS)/3_place.odb $(TOP_SDC) $(TOP_CONFIG) $(TOP_ROUTING) \
+                          flow/top/clock_trunk.tcl flow/top/post_cts.tcl tools/layout.mk $(TILE_VIEWS), \
+                          $(KIT_SETTINGS)))
+
+$(TOP_RESULTS)/4_cts.odb: $(call stamp,top_cts)
+	$(TOP_FLOW) do-cts
+
+# ---------------------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------------------
+# Global routing with its repairs first, then detailed routing and fill.
+top-grt: $(TOP_RESULTS)/5_1_grt.odb
+
+$(eval $(call stage_stamp,top_grt,$(TOP_RESULTS)/4_cts.odb $(TOP_SDC) $(TOP_CONFIG) $(TOP_ROUTING) \
+                          flow/top/global_route.tcl $(LAYOUT_TOOL_TCL) $(TILE_VIEWS), \
+                          $(KIT_SETTINGS)))
+
+$(TOP_RESULTS)/5_1_grt.odb: $(call stamp,top_grt)
+	$(TOP_FLOW) do-5_1_grt
+
+top-route: $(TOP_RESULTS)/5_route.odb
+
+$(eval $(call stage_stamp,top_route,$(TOP_RESULTS)/5_1_grt.odb $(TOP_CONFIG) $(TOP_ROUTING), \
+                          $(KIT_SETTINGS)))
+
+$(TOP_RESULTS)/5_route.odb: $(call stamp,top_route)
+	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# ---------------------------------------------------------------------------
+# Final database, parasitics and GDS
+# ---------------------------------------------------------------------------
+# The GDS merges the tile's own GDS; the SRAMs have none (GDS_ALLOW_EMPTY).
+top-final: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.odb.def runs/lpm_top_routed.png
+
+$(eval $(call stage_stamp,top_final,$(TOP_RESULTS)/5_route.odb $(TOP_SDC) $(TOP_CONFIG) $(TOP_ROUTING) \
+                          flow/top/final_rc.tcl flow/top/final_timing.tcl $(TILE_VIEWS), \
+                          $(KIT_SETTINGS)))
+
+$(TOP_RESULTS)/6_final.odb: $(call stamp,top_final)
+	$(TOP_FLOW) do-finish
+
+top-gds: $(TOP_RESULTS)/6_final.gds
+
+$(eval $(call stage_stamp,top_gds,$(TOP_RESULTS)/6_final.odb $(TILE_GDS), \
+                          $(KIT_SETTINGS)))
+
+$(TOP_RESULTS)/6_final.gds: $(call stamp,top_gds)
+	$(TOP_FLOW) do-gds
+
+# ---------------------------------------------------------------------------
 # Netlist of the last stage
 # ---------------------------------------------------------------------------
 # The hand-off netlist, and a copy without the scan outputs that the
 # equivalence check reads. The stage moves on as the flow grows.
-TOP_LAST_STAGE   ?= 3_place
+TOP_LAST_STAGE   ?= 6_final
 TOP_FINAL_NETLIST = $(TOP_WORK)/lpm_top.v
 TOP_EQUIV_NETLIST = $(TOP_WORK)/lpm_top_equiv.v
 
@@ -143,6 +200,14 @@ $(eval $(call stage_stamp,top_picture,$(TOP_RESULTS)/3_place.odb.def $(TILE_LEF)
 runs/lpm_top_placed.png: $(call stamp,top_picture)
 	rm -f $@
 	LEFS="$(TOP_LEFS)" PICTURE_DEF=$(TOP_RESULTS)/3_place.odb.def PICTURE_FILE=$@ \
+	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -no_init flow/picture.tcl
+	test -s $@
+
+$(eval $(call stage_stamp,top_routed_picture,$(TOP_RESULTS)/6_final.odb.def $(TILE_LEF) flow/picture.tcl))
+
+runs/lpm_top_routed.png: $(call stamp,top_routed_picture)
+	rm -f $@
+	LEFS="$(TOP_LEFS)" PICTURE_DEF=$(TOP_RESULTS)/6_final.odb.def PICTURE_FILE=$@ \
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -no_init flow/picture.tcl
 	test -s $@
 

@@ -235,7 +235,7 @@ if {$level eq "tile"} {
         if {[[$inst getMaster] getName] eq "lpm_tile"} {
             set allowed [expr {([$box yMin] + [$box yMax]) / 2 > $middle ? "R0" : "MX"}]
         } else {
-            set allowed {R0 MY}
+            set allowed {R0 MY MX R180}
         }
         if {$orient ni $allowed} {
             lappend wrong "[$inst getName] $orient"

@@ -6,7 +6,8 @@ design  = "designs/lpm_top.json"
 
 [files]
 synth = "build/top/synth/lpm_top.v"
-def   = "build/top/results/asap7/lpm_top/base/3_place.odb.def"
+def   = "build/top/results/asap7/lpm_top/base/6_final.odb.def"
+gds   = "build/top/results/asap7/lpm_top/base/6_final.gds"
 
 # ---------------------------------------------------------------------------
 # Modes
@@ -49,6 +50,7 @@ model = ["tb/models/fakeregfile_64x64.v"]
 name = "lpm_tile"
 lef  = "build/tile/results/asap7/lpm_tile/base/lpm_tile.lef"
 lib  = { slow = "build/tile/results/asap7/lpm_tile/base/lpm_tile_slow.lib", typical = "build/tile/results/asap7/lpm_tile/base/lpm_tile_typical.lib", fast = "build/tile/results/asap7/lpm_tile/base/lpm_tile_fast.lib" }
+gds  = "build/tile/results/asap7/lpm_tile/base/6_final.gds"
 
 # ---------------------------------------------------------------------------
 # Clock and reset pins
@@ -116,3 +118,12 @@ load_ff    = 5.0
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 reason = "scan flops are swapped in and chains stitched in layout; the RTL ties scan_out low"
+
+# ---------------------------------------------------------------------------
+# Power window
+# ---------------------------------------------------------------------------
+# Power and IR drop are judged over the virus run's burst, which the bench
+# bounds by these figures, and not over the fill that comes before it.
+[power]
+from_ns = "virus_start_ns"
+to_ns   = "virus_end_ns"

@@ -84,6 +84,14 @@ export IO_PLACER_V = M5
 # ---------------------------------------------------------------------------
 export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/place_repair.tcl
 
+# Scan chains stitched by location after global placement. A chain never
+# ends on the first stage of a synchronizer (lpm_sync, lpm_reset_sync).
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/scan.tcl
+export SCAN_STITCH_TCL       = $(PROJECT_DIR)/flow/scan_stitch.tcl
+export SCAN_CLOCK_PORT       = clk
+export SCAN_NOT_LAST         = {_sync\.meta} {reset_sync[^.]*\.stage}
+export SCAN_REPORT           = $(WORK_HOME)/lpm_top_scan_chains.txt
+
 # ---------------------------------------------------------------------------
 # Routing layers
 # ---------------------------------------------------------------------------
@@ -92,3 +100,10 @@ export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/place_repair.tcl
 export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M7
+
+# ---------------------------------------------------------------------------
+# Clock tree, routing and final report
+# ---------------------------------------------------------------------------
+# Their settings stand apart, so that a change there leaves the floorplan
+# and placement as they are.
+include $(TOP_FLOW_DIR)/clock_route.mk

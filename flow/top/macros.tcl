@@ -93,11 +93,30 @@ set array_x0 [snap_down [expr {($core_x0 + $core_x1 - $array_width) / 2.0}] $tra
 set array_x1 [expr {$array_x0 + $array_width}]
 set bank_y [snap_down [expr {$spine_centre - $bank_height / 2.0}] $track_pitch]
 
+# The read data leaves a bank from the lower 37 um of its pin edge. Every
+# second pair is flipped north to south, so that half of it enters the
+# north crossbar band, which otherwise carries none. A flipped bank moves
+# up by the remainder that puts its mirrored pins back on the tracks.
+set pin_box [lindex [[lindex [[[[lindex $row_banks 0] getMaster] findMTerm addr_in\[0\]] getMPins] 0] getGeometry] 0]
+set pin_centre [micron [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+set flip_shift [expr {fmod(2 * $pin_centre - $bank_height, $track_pitch)}]
+if {$flip_shift < 0} {
+  set flip_shift [expr {$flip_shift + $track_pitch}]
+}
+
 set pair_x $array_x0
+set pair 0
 foreach {west east} $row_banks {
-  place_fixed $west $pair_x $bank_y MY
-  place_fixed $east [expr {$pair_x + $bank_width + $bank_channel}] $bank_y R0
+  if {$pair % 2} {
+    set y [expr {$bank_y + $flip_shift}]
+    place_fixed $west $pair_x $y R180
+    place_fixed $east [expr {$pair_x + $bank_width + $bank_channel}] $y MX
+  } else {
+    place_fixed $west $pair_x $bank_y MY
+    place_fixed $east [expr {$pair_x + $bank_width + $bank_channel}] $bank_y R0
+  }
   set pair_x [expr {$pair_x + $pair_width}]
+  incr pair
 }
 
 # ---------------------------------------------------------------------------

@@ -23,7 +23,7 @@ package lpm_pkg;
 
   // Scan chains, from the synthesized flop counts
   localparam int TILE_SCAN_CHAINS = 11;
-  localparam int TOP_SCAN_CHAINS  = 38;
+  localparam int TOP_SCAN_CHAINS  = 42;
   localparam int SCAN_PORTS       = TOP_SCAN_CHAINS + TILES * TILE_SCAN_CHAINS;
 
   // TAP identification

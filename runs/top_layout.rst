@@ -1,0 +1,312 @@
+=========================
+Top layout to GDS
+=========================
+
+1. Flow
+=======
+
+The top was taken from the synthesized netlist through placement, scan
+stitching, its own clock trunk and register tree, global and detailed
+routing, fill, the final report and the GDS merge at 680 ps, with setup at
+SS and hold at FF in every step. The tiles are the routed tile's abstract
+(LEF and one timing view per corner), and the GDS merges the tile's own
+GDS. Two runs are recorded here: the last one that reached the GDS, on the
+crossbar of commit 2316bac, and the first one on the crossbar of commit
+12b14cf, which was stopped in detailed routing.
+
+2. Scan chains
+==============
+
+The top's own 38 chains are stitched right after the main global
+placement by ``flow/scan_stitch.tcl``, from the clk scan flops of the
+spine: 16,908 flops in chains of 444 or 445 in the first run, and 18,621
+in chains of 490 or 491 in the second. The 60 status synchronizer
+flops of the TAP, which the scan swap of the floorplan had turned into
+scan flops, are swapped back to plain DFFHQN flops under their own names
+first, so every tck flop stays off the chains. No chain ends on a
+synchronizer's first stage (``SCAN_NOT_LAST``). The tiles' 88 chains keep
+the RTL's wiring from the top's scan ports to the tile pins. The chain
+report is written to ``build/top/lpm_top_scan_chains.txt`` (second run):
+
+::
+
+  chain   flops   length um  first  last
+  0         491       702.4  u_dispatcher.store\[133\]$_DFFE_PP_  u_dispatcher.entry_span\[16\]$_DFF_P_
+  1         490       702.3  u_dispatcher.entry_span\[55\]$_DFF_P_  u_dispatcher.entry_span\[19\]$_DFF_P_
+
+At 18,733 registers the chains are within 2% of the limit of 500. The
+count of ``ceil(1.1 x flops / 500)`` that the plan asks for is now 42.
+
+3. Clock trunk
+==============
+
+The trunk is built by ``flow/top/clock_trunk.tcl`` ahead of the tree
+builder, from cells placed by script at points found from the clk pin,
+the tile pins and the rows. All trunk cells are RVT BUFx12f, fixed and
+kept from later repair. They are listed below (positions in um).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - x
+     - y
+     - Drives
+   * - ``clk_trunk_root``
+     - 2.1
+     - 141.3
+     - the run east along the spine centre
+   * - ``clk_trunk_repeat_1``
+     - 103.3
+     - 141.1
+     - the split
+   * - ``clk_trunk_split``
+     - 196.1
+     - 140.8
+     - both row trees and the register tap, at equal distances
+   * - ``clk_trunk_north``, ``clk_trunk_south``
+     - 214.8
+     - 205.1, 76.8
+     - the middle of each tile row, 4 um inside the tile pins
+   * - ``clk_trunk_north_west`` and three more
+     - 117.0, 312.7
+     - 205.1, 76.8
+     - two tile clock pins each, at the middle of the tiles' port edges
+   * - ``clk_trunk_tap``
+     - 196.1
+     - 140.8
+     - ``clk_registers``, the root of the register tree
+
+The tree builder then builds the register tree on ``clk_registers`` and
+the TAP's tree on ``tap_tck`` alone. The 26 SRAM clock pins are taken off
+before it runs, and after it each SRAM gets a copy of the leaf buffer that
+stands nearest to its clock pins, fed from that leaf's own input. Hanging
+the pins on the leaf nets themselves had made those leaves 60 ps late.
+
+The tiles' registers are clocked at the tile pin's arrival plus the
+insertion that the tile's slow view gives (``min_clock_tree_path`` and
+``max_clock_tree_path`` at the pin's slew). ``flow/top/post_cts.tcl``
+reads it and puts delay buffers ahead of the register tap or ahead of both
+row trees until the middles of the two ranges lie within half a buffer.
+The figures of the second run at SS after the tree, with estimated
+wires and late derates, are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Tile insertion from the view
+     - 154.5 to 179.1 ps at a slew of 76 ps
+   * - Top registers
+     - 491.4 to 508.7 ps
+   * - Tile registers, before balancing
+     - 461.9 to 487.5 ps
+   * - Delay buffers added
+     - one ahead of each row tree
+   * - Tile registers, after balancing
+     - 484.1 to 509.7 ps
+   * - SRAM clock pins, latest
+     - 522 ps
+
+4. Routing
+==========
+
+Signals route on M2 to M7, and M8 and M9 carry the supply mesh alone.
+About 6,600 nets cross the middle of the die from west to east, through
+the spine alone, because the tiles leave only M7 and the row banks only
+M5 to M7. Three changes were needed before the detailed router could come
+close, and each was taken from a run that failed:
+
+- The layout tool's repair buffered nets over and into the tiles against
+  crosstalk (48,886 buffers, +5.1% of area, an overflow of 88,258 tracks).
+  That cure is turned off in ``tools/layout_settings.tcl``.
+- The platform's 25% reserve on every layer left 5,734 tracks across the
+  middle for 6,617 nets (GRT-1285). The reserve is now 5 to 15% a layer
+  (``flow/top/global_route.tcl``), and global routing gets 100 rounds.
+- Each row bank puts its 128 read data pins in the lowest 37 um of its pin
+  edge, so all read data entered the south crossbar band, and the detailed
+  router stalled on M6 shorts over the lower halves of the banks. Every
+  second bank pair is now flipped north to south (R180 and MX), with its
+  pins still facing the pair's channel.
+
+The runs that decided this are compared below (crossbar of commit
+2316bac in the first four).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Global route overflow (tracks)
+     - Detailed router markers
+   * - Stock reserve
+     - 109,852 after 30 rounds, and the route stopped (GRT-0116)
+     - not run
+   * - Lowered reserve, crosstalk buffering on
+     - 7,062 after 30 rounds, then 88,258 after the repair's buffers
+     - not run
+   * - Crosstalk buffering off, banks as planned
+     - 7,062 after 30 rounds
+     - 60,057 in the first pass, 1,391 after 8 passes (47 min, stopped)
+   * - Lowered reserve, every second pair flipped
+     - 1,447 after 100 rounds, no gcell edge over its tracks
+     - 30,721 in the first pass, 107 after 21 passes, where the router
+       stopped because the count no longer fell
+   * - The same, crossbar of commit 12b14cf
+     - 2,981 after 100 rounds, no gcell edge over its tracks
+     - 46,824 in the first pass, 194 at best (pass 19), 282 after pass 21,
+       when the run was stopped
+
+5. Figures
+==========
+
+The figures of each stage are listed below. Setup is at SS and hold at
+FF, both with 5% derates and the SDC's uncertainty. Placement is timed
+with ideal clocks, the tree and global route stages with estimated wires,
+and the final stage with wires extracted in a session of its own (the
+flow's own extraction refuses the router's shorts, section 7). The area
+is the layout's design area, tiles and SRAMs included (72,425 um2 of it).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Hold WNS (ps)
+     - Area (um2)
+     - Run time
+   * - Placement, 2316bac
+     - -44.7
+     - -6,693
+     - not timed
+     - 89,121
+     - 4.5 min with the floorplan
+   * - Clock tree and repair, 2316bac
+     - -83.9
+     - -48,508
+     - +3.6
+     - 89,272
+     - 1.6 min
+   * - Global route and repair, 2316bac
+     - -133.5
+     - -105,559
+     - +1.2
+     - 89,505
+     - 2.6 min
+   * - Detailed route, final, 2316bac
+     - -128.7
+     - -58,707
+     - -2.6
+     - 89,505
+     - 17 min, 107 markers
+   * - Placement, 12b14cf
+     - -20.7
+     - -65
+     - not timed
+     - 89,544
+     - 4.4 min with the floorplan
+   * - Clock tree and repair, 12b14cf
+     - -50.8
+     - -3,009
+     - +5.1
+     - 89,710
+     - 1.3 min
+   * - Global route and repair, 12b14cf
+     - -76.0
+     - -15,764
+     - +8.3
+     - 89,886
+     - 2.8 min
+
+The worst final paths of the first run end at the row banks' pins: the
+writer's data register to ``wd_in`` (-128.7 ps) and a port's request
+queue through bank arbitration to ``addr_in`` (-85 to -95 ps), as at
+placement. ``rst_n`` to ``m_axis_bm_tvalid`` misses by 50.6 ps: the
+asynchronous reset reaches the east edge through logic in one period.
+
+The clock of the routed run reads as follows at SS, with extracted wires
+and late derates. Tile registers are the tile pin's arrival plus the
+tile's own insertion (154 to 179 ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Arrival at SS (ps)
+     - Arrival at FF (ps)
+   * - Tile clock pins
+     - 299.3 to 314.8 (slew 53 to 63 ps)
+     - 152.5 to 162.2
+   * - Tile registers
+     - about 450 to 490
+     - about 235 to 276
+   * - Top registers
+     - 461.3 to 504.8
+     - 224.9 to 250.3
+   * - SRAM clock pins, latest
+     - 517
+     - 304
+
+Insertion to any register is therefore at most 505 ps against the limit
+of 650 ps, and the spread over all registers about 55 ps against 120 ps.
+With early against late derates the timer's setup skew reads 96.7 ps at
+SS and 71.1 ps at FF, uncertainty included.
+
+6. Sign-off
+===========
+
+The sign-off command was run on the routed layout of the first run, for
+the slack and electrical groups only (22 minutes). Both failed, with the
+items below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Where
+   * - setup, every mode, SS
+     - -121.8 ps, 1,839 of 38,980 endpoints, -46.1 ns in all
+     - ``u_writer.bufw_data[57]`` to ``wd_in[57]`` of row bank 12
+   * - output setup, every mode, SS
+     - -50.9 ps, 1 endpoint
+     - ``rst_n`` to ``m_axis_bm_tvalid``
+   * - hold, FF
+     - -5.3 ps, 97 endpoints, -95 ps in all
+     - ``s_axis_row_tvalid`` to ``u_input_port.count[1]``
+   * - hold, TT
+     - -1.1 ps, 1 endpoint
+     - the same path
+   * - slew, SS
+     - 9 pins, worst 357.5 ps against 320 ps
+     - ``_114229_/B1``
+   * - slew, TT
+     - 1 pin, 325.1 ps against 320 ps
+     - ``rebuffer14790/A``
+
+The hold and slew misses appear only after detailed routing, which the
+flow does not repair. The hold margin of the repairs is raised from 5 to
+15 ps and the slew margin of the design repair set to 20% for the next
+run; neither setting has been run yet.
+
+7. Not checked or failed
+========================
+
+The detailed router did not reach 0 violations in either run: 107 markers
+stayed in the first, all but four on M6 over the row banks between x =
+140 and 260 um, and the second was stopped at 282. Until then the
+top does not route clean, and the cure lies in what crosses the middle
+of the spine (the crossbar's bank-to-port data and select wires), not in
+router settings.
+
+The flow's final report stops in its extraction (RCX-0577, 138 faults),
+because the router's shorts join nets, so the SPEF of each corner was not
+written and the corner reports of ``final_timing.tcl`` did not run. The
+final figures above come from an extraction that keeps the faults, and
+sign-off extracted the layout on its own.
+
+The floorplan check fails on the orientation of the flipped banks, since
+it allows R0 and MY alone for an SRAM. The GDS was merged with the tile's
+GDS, and its DRC and LVS, equivalence of the routed netlist and the
+sign-off groups other than slack and electrical were not run.
