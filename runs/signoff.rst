@@ -1,0 +1,76 @@
+=================
+Sign-off runs
+=================
+
+1. Tile
+=======
+
+The whole sign-off run of ``lpm_tile`` (``signoff run signoff/lpm_tile.toml
+--record``) was made on commit fd4389b, with the tile routed by the flow of
+that commit. Its verdict is SIGNOFF PASS. The lines of its summary are
+listed below.
+
+::
+
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  PASS  lock         2 of 2 items passed, 0 s
+  N/A   frozen       the configuration freezes nothing
+  N/A   macros       the layout holds no macro
+  N/A   antenna      the kit has no antenna rules
+  PASS  placement    4 of 4 items passed, 16 s
+  PASS  grid         7 of 7 items passed, 32 s
+  PASS  size         2 of 2 items passed, 35 s
+  PASS  structure    7 of 7 items passed, 39 s
+  PASS  crossings    4 of 4 items passed, 100 s
+  PASS  design       14 of 14 items passed, 104 s
+  PASS  parasitics   3 of 3 items passed, 136 s
+  PASS  electrical   19 of 19 items passed, 137 s
+  PASS  corners      14 of 14 items passed, 137 s
+  PASS  equiv        5 of 5 items passed, 139 s
+  PASS  slack        45 of 45 items passed, 139 s
+  PASS  lvs          7 of 7 items passed, 178 s
+  PASS  routing      6 of 6 items passed, 186 s
+  PASS  rtl          5 of 5 items passed, 247 s
+  PASS  bench        14 of 14 items passed, 357 s
+  PASS  coverage     3 of 3 items passed, 382 s
+  PASS  exceptions   3 of 3 items passed, 519 s
+  PASS  constrained  26 of 26 items passed, 520 s
+  PASS  clocks       15 of 15 items passed, 520 s
+  PASS  sdc          29 of 29 items passed, 521 s
+  PASS  gatesim      22 of 22 items passed, 625 s
+  PASS  drc          3 of 3 items passed, 658 s
+  PASS  mutants      2 of 2 items passed, 696 s
+  PASS  power        3 of 3 items passed, 735 s
+  PASS  ir           2 of 2 items passed, 771 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  N/A   goals        no [[goal]] has a bound
+  N/A   faults       no [[fault]] is listed for this run
+  N/A   record       15 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS lpm_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+Its main figures are listed below. Power and IR drop are taken over the
+virus burst (4,522 to 5,137 ns), as the configuration's power window says.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Setup slack, every mode, SS
+     - +11.1 ps
+   * - Hold slack, every mode, FF
+     - +9.4 ps
+   * - Clock latency, skew
+     - 184 ps, 13 ps
+   * - Utilization
+     - 68.2%
+   * - Power at the virus burst
+     - 16.85 mW
+   * - Static IR drop
+     - 0.580% (4.06 mV), against the tile's share of 0.6%
+   * - Synthesized cells
+     - 23,226
+   * - Wire length
+     - 161,373 um
+
+``runs/signoff.csv`` holds the figures that the run recorded.
