@@ -134,8 +134,14 @@ $(eval $(call stage_stamp,top_final,$(TOP_RESULTS)/5_route.odb $(TOP_SDC) $(TOP_
                           flow/top/final_rc.tcl flow/top/final_timing.tcl $(TILE_VIEWS), \
                           $(KIT_SETTINGS)))
 
+# Extraction refuses a layout with shorts, so while the router leaves
+# violations the final report times the top on global-route estimates, and
+# the sign-off command extracts on its own.
+TOP_ROUTE_LOG = $(TOP_WORK)/logs/asap7/lpm_top/base/5_2_route.log
+
 $(TOP_RESULTS)/6_final.odb: $(call stamp,top_final)
-	$(TOP_FLOW) do-finish
+	violations=$$(grep -E "Number of violations = [0-9]+" $(TOP_ROUTE_LOG) | tail -n 1 | sed -E 's/.*= ([0-9]+).*/\1/'); \
+	if [ "$${violations:-1}" -eq 0 ]; then $(TOP_FLOW) do-finish; else $(TOP_FLOW) do-finish RCX_RULES=; fi
 
 top-gds: $(TOP_RESULTS)/6_final.gds
 
