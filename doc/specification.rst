@@ -570,7 +570,29 @@ the west end of the spine, reaches the tiles through ports on their
 spine-facing edges, and leaves as bitmap words at the east end. The flow
 scripts derive the outlines of the tile and the die as section 11.5
 describes, and the current figures are in the README and the runs/ records.
-The outline is fixed at RTL freeze and has not yet been declared.
+The RTL and the outline were frozen at commit a0f5bd6, the last commit that
+changed the RTL. From then on an RTL change needs a reason from a report, a
+review or a failing test, and is recorded in runs/. The outline at freeze is
+listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Die (um)
+     - Core (um)
+     - Final figures
+     - Scan chains
+   * - Tile
+     - 85.914 x 71.820
+     - 83.754 x 69.660 (1.20:1)
+     - 68.2% utilization
+     - 11
+   * - Top
+     - 429.732 x 281.880
+     - 427.572 x 279.720
+     - channels of 11.958 um
+     - 42, and 8 x 11 through the tiles
 
 7.1 Tile
 --------

@@ -141,6 +141,11 @@ corner.
      - 26,122
      - 69.8%
 
+These figures come from the run with a core sized for 5% of layout growth.
+It ended at 69.8% (70.3% by the sign-off command), so the core now allows
+9%, and the run of commit fd4389b ends at 68.2% with 26,425 cells, a final
+setup slack of +8.8 ps and a hold slack of +10.0 ps in the flow's own report.
+
 Cells and utilization leave out taps and fill. The final clock arrives at
 the registers between 160 and 205 ps at SS and between 89 and 118 ps at
 FF, derates included. Global routing had 2 overflowed tracks before its
@@ -151,8 +156,10 @@ about 3.5 minutes on 8 threads.
 4. Sign-off
 ===========
 
-The sign-off command was run on the final layout for the groups below,
-each on its own. Every check in them passed.
+The sign-off command was first run on the final layout of the 5% core for
+the groups below, each on its own. Every check in them passed. The whole
+run on the 9% core is in the record 'Sign-off runs', with its verdict of
+SIGNOFF PASS.
 
 .. list-table::
    :header-rows: 1

@@ -113,7 +113,8 @@ dict for {inst_name pin_names} $sram_pins {
     }
   }
   set leaf_input [[$leaf findITerm A] getNet]
-  set copy [odb::dbInst_create $block [$leaf getMaster] clk_sram_[$sram getId]]
+  # Cell and net take different names, which a netlist reader requires
+  set copy [odb::dbInst_create $block [$leaf getMaster] clk_sram_buffer_[$sram getId]]
   $copy setLocation {*}[$leaf getLocation]
   $copy setPlacementStatus PLACED
   set sram_net [odb::dbNet_create $block clk_sram_[$sram getId]]
