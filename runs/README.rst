@@ -3,8 +3,7 @@ Runs
 ====
 
 Every run that decided something is listed below, with its record. Hold,
-overflow and DRC are measured from the clock tree and routing on, which no
-run has reached yet.
+overflow and DRC are measured from the clock tree and routing on.
 
 .. list-table::
    :header-rows: 1
@@ -90,9 +89,58 @@ run has reached yet.
      - not run
      - not run
      - 87,307 with macros
+   * - Top, 8 engines, crossbar pipeline and west-end fixes (worktree of 12b14cf, chains not stitched)
+     - Placement
+     - placement
+     - -32.4
+     - -64
+     - not run
+     - not run
+     - not run
+     - not recorded
+   * - Tile, 8 engines, 5% layout growth
+     - Tile layout
+     - GDS
+     - +21.4
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 3,821 at placement
+   * - Tile, 8 engines, 9% layout growth (commit fd4389b)
+     - Tile layout, Sign-off runs
+     - GDS, SIGNOFF PASS
+     - +11.1
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 3,954
+   * - Top, routed, crossbar of commit 2316bac
+     - Top layout
+     - GDS
+     - -128.7
+     - -58,707
+     - -2.6
+     - 1,447
+     - 107
+     - 89,505 with macros
+   * - Top, frozen RTL (commit fdb9df0)
+     - Top layout
+     - GDS
+     - -183.3 (estimates)
+     - -36,814
+     - +5.3
+     - 1,249
+     - 64
+     - 90,126 with macros
 
 The records are ``synthesis.rst`` (cell counts and the choice of
 ``ENGINES``), ``placement.rst`` (timing at placement and the RTL changes it
 led to) and ``function.rst`` (testbench figures, mutants, equivalence).
-``lpm_tile_placed.png`` and ``lpm_top_placed.png`` are the placed layouts of
-commit b257d39.
+``tile_layout.rst`` and ``top_layout.rst`` record the clock trees, routing
+and GDS of each level, ``signoff.rst`` the whole sign-off runs, and
+``checks_scan.rst``, ``checks_sta.rst`` and ``checks_power.rst`` the
+project's own checks. The pictures ``lpm_tile_placed.png``,
+``lpm_tile_routed.png``, ``lpm_top_placed.png`` and ``lpm_top_routed.png``
+are of commit fdb9df0.

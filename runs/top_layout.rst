@@ -164,7 +164,7 @@ The figures of each stage are listed below. Setup is at SS and hold at
 FF, both with 5% derates and the SDC's uncertainty. Placement is timed
 with ideal clocks, the tree and global route stages with estimated wires,
 and the final stage with wires extracted in a session of its own (the
-flow's own extraction refuses the router's shorts, section 7). The area
+flow's own extraction refuses the router's shorts, section 8). The area
 is the layout's design area, tiles and SRAMs included (72,425 um2 of it).
 
 .. list-table::
@@ -287,26 +287,47 @@ items below.
 
 The hold and slew misses appear only after detailed routing, which the
 flow does not repair. The hold margin of the repairs is raised from 5 to
-15 ps and the slew margin of the design repair set to 20% for the next
-run; neither setting has been run yet.
+15 ps and the slew margin of the design repair set to 20% for the run of
+section 7.
 
-7. Not checked or failed
+7. Run of the frozen RTL
 ========================
 
-The detailed router did not reach 0 violations in either run: 107 markers
-stayed in the first, all but four on M6 over the row banks between x =
-140 and 260 um, and the second was stopped at 282. Until then the
-top does not route clean, and the cure lies in what crosses the middle
-of the spine (the crossbar's bank-to-port data and select wires), not in
+The RTL of commit a0f5bd6 (42 top chains) was taken to GDS by the flow of
+commit fdb9df0, with the hold margin at 15 ps, the slew margin at 20%, and
+the detailed router bounded to 20 rounds. Its figures are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figure
+   * - Placement
+     - -73.4 ps, TNS -4,518 ps, 232 endpoints
+   * - Global route
+     - overflow 1,249 tracks after 100 rounds
+   * - Detailed route
+     - 11,520 violations in the first round, 64 after the 20th (50 at best)
+   * - Final, setup at SS
+     - -183.3 ps, TNS -36,814 ps, on global-route estimates
+   * - Final, hold at FF
+     - +5.3 ps, on global-route estimates
+   * - Cells, without fill and taps
+     - 109,427, and 8 x 26,425 in the tiles
+
+The worst setup paths at the final report run from the writer's registers
+to the row banks' pins (``u_writer.bufw_beat[7]``, -102.7 ps after the tree).
+
+8. Not checked or failed
+========================
+
+The detailed router has not reached 0 violations in any run: 107 markers
+stayed in the first, 64 in the last, nearly all on M6 over the row banks
+between x = 140 and 260 um. The cure lies in what crosses the middle of
+the spine (the crossbar's bank-to-port data and select wires), not in
 router settings.
 
-The flow's final report stops in its extraction (RCX-0577, 138 faults),
-because the router's shorts join nets, so the SPEF of each corner was not
-written and the corner reports of ``final_timing.tcl`` did not run. The
-final figures above come from an extraction that keeps the faults, and
-sign-off extracted the layout on its own.
-
-The floorplan check fails on the orientation of the flipped banks, since
-it allows R0 and MY alone for an SRAM. The GDS was merged with the tile's
-GDS, and its DRC and LVS, equivalence of the routed netlist and the
-sign-off groups other than slack and electrical were not run.
+The flow's extraction refuses a layout with shorts, so while the router
+leaves violations the final report times the top on global-route
+estimates (``flow/top.mk``), no SPEF of the flow is written, and the
+sign-off command extracts the layout on its own.
