@@ -11,14 +11,18 @@ stream, the TAP, the clock and reset pins and the scan ports. Their behaviour is
 given in the Tewkesbury-LPM Interface Specification. The flow derives the
 outline from the synthesized tile and its abstract, as the Tewkesbury-LPM
 Specification, section 11.5, describes, and the current figures are in the
-README and the runs/ records. The outline is fixed at RTL freeze and has not
-yet been declared.
+README and the runs/ records. The RTL and the outline were frozen at commit
+a0f5bd6 (Tewkesbury-LPM Specification, section 7).
 
 2. Views
 ========
 
-The repository's Makefile builds the hand-off views listed below for both
-levels.
+The repository's Makefile builds the hand-off views listed below, and
+``make handoff`` gathers them in build/handoff. The tile's views are all
+built, its Liberty at SS, TT and FF. Of the top, the GDS, the netlist and
+the constraints are built. The top's LEF and Liberty are not built yet, and
+its SPEF waits for a routing without violations, since the flow's
+extraction refuses a layout with shorts.
 
 .. list-table::
    :header-rows: 1
