@@ -127,3 +127,29 @@ reason = "scan flops are swapped in and chains stitched in layout; the RTL ties 
 [power]
 from_ns = "virus_start_ns"
 to_ns   = "virus_end_ns"
+
+# ---------------------------------------------------------------------------
+# Clock-domain crossings
+# ---------------------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_mbist.mbist_ack", "u_mbist.mbist_done", "u_mbist.mbist_fail", "u_pattern_dist.cfg_error", "u_tap.mbist_start_req", "u_writer.err_flags"]
+reason = "each bit passes a two-flop synchronizer (lpm_sync); the flags only rise until rst_n, and the start request is held until its acknowledge returns"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_reset_sync.stage", "u_reset_sync_east.stage", "u_reset_sync_west.stage"]
+reason = "asserted at once by rst_n and released through two flops on clk"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+to     = ["rst_back", "rst_front", "rst_spine", "rst_tile"]
+reason = "copies of the synchronized reset near each unit group; only its assertion is asynchronous, and the release comes from the synchronizer's second stage"
+
+[[crossing]]
+scheme = "other"
+from   = ["tap_trst_n"]
+to     = ["u_tap.dr_shift", "u_tap.instruction", "u_tap.ir_shift", "u_tap.mbist_start_req", "u_tap.state", "u_tap.tap_tdo"]
+reason = "IEEE 1149.1 TRST resets the TAP asynchronously; its release is bounded like the other TAP inputs (40% of the TCK period, a maximum delay in the constraints), so it arrives away from the rising edge of TCK"
