@@ -74,3 +74,61 @@ virus burst (4,522 to 5,137 ns), as the configuration's power window says.
      - 161,373 um
 
 ``runs/signoff.csv`` holds the figures that the run recorded.
+
+2. Top
+======
+
+The whole sign-off run of ``lpm_top`` (``signoff run signoff/lpm_top.toml
+-j 4 --record``) was made on commit fdb9df0, with the top routed by the
+flow of that commit (64 router violations) and the tile's run of section 1
+beside it. The lines of its summary that had been printed when this record
+was written are listed below.
+
+::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  N/A   frozen       the configuration freezes nothing
+  N/A   antenna      the kit has no antenna rules
+  PASS  size         2 of 2 items passed, 50 s
+  PASS  structure    6 of 6 items passed, 98 s
+  PASS  placement    4 of 4 items passed, 99 s
+  PASS  grid         7 of 7 items passed, 115 s
+  PASS  design       14 of 14 items passed, 151 s
+  FAIL  crossings    3 of 6 items passed, 437 s
+  PASS  equiv        6 of 6 items passed, 640 s
+  PASS  coverage     3 of 3 items passed, 1029 s
+  FAIL  lvs          6 of 7 items passed, 1312 s
+  PASS  rtl          6 of 6 items passed, 1585 s
+  PASS  bench        15 of 15 items passed, 2838 s
+  PASS  macros       19 of 19 items passed, 2852 s
+  PASS  power        4 of 4 items passed, 2858 s
+  PASS  parasitics   3 of 3 items passed, 3044 s
+  FAIL  electrical   13 of 25 items passed, 3045 s
+  FAIL  slack        81 of 84 items passed, 3066 s
+  PASS  corners      17 of 17 items passed, 3066 s
+  FAIL  ir           0 of 2 items passed, 3399 s
+
+The failing items are listed below, each with its row in the pending list.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+   * - crossings
+     - 94 crossings with no entry; the entries are written since
+   * - lvs
+     - 38 shorts, from the router's violations over the spine's middle
+   * - electrical
+     - slew over 320 ps at 7 pins at SS (worst 425.9 ps), 2 at TT and FF
+   * - slack
+     - setup -107.2 ps at SS in func, capture and mbist, 536 of 42,404
+       endpoints, -8.07 ns in all; hold met
+   * - ir
+     - 19.7% on VDD and 20.8% on VSS against 1.8%, at the reorder banks at
+       the east end
+
+Flat timing across both levels (``make flat-timing`` with the sign-off
+command's netlists and SPEF) reads -102.0 ps of setup at SS in func,
+capture and mbist and meets hold at FF (+7.2 ps) in every mode.
