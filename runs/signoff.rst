@@ -132,3 +132,8 @@ The failing items are listed below, each with its row in the pending list.
 Flat timing across both levels (``make flat-timing`` with the sign-off
 command's netlists and SPEF) reads -102.0 ps of setup at SS in func,
 capture and mbist and meets hold at FF (+7.2 ps) in every mode.
+
+The clock check across both levels (``make clock-check``, flat at SS with
+the same SPEF) reads arrivals of 446.2 to 485.2 ps at the 56,867 flops,
+tiles included, a skew of 39.0 ps, and SRAM clock pins between 474 and
+522 ps.

@@ -42,7 +42,7 @@ names another run. Records of the runs that decided something are in
 | Tile outline | square to 1.2:1 | core 1.20:1, long side along the spine | met |
 | Channels between tiles | at most 12 um | 11.958 um, top die 429.732 x 281.880 um | met |
 | Routing layers | tile M6, top M7, supply M9 | tile M2 to M6; top M2 to M7, grid to M9 | met |
-| Insertion delay, skew | 650 ps, 120 ps | tile 184 ps and 13 ps alone; top about 505 ps and 55 ps (run of 2316bac) | met on the earlier top run |
+| Insertion delay, skew | 650 ps, 120 ps | 446 to 485 ps from the clk pin to every flop, tiles included, skew 39 ps (`make clock-check`, flat at SS, fdb9df0) | met |
 | SLVT share | at most 28% | 0% (RVT and LVT cells only), `make vt-check` | met |
 | Scan chains | at most 500 flops, balanced | tile 11 of 434/435, top 42 of 443/444, 130 ports; shift passes on every chain | met |
 | Static IR drop at power virus | tile 0.6%, top 1.8% | tile 0.580%; top 19.7% (VDD) and 20.8% (VSS) at the east reorder banks | top open |
