@@ -108,6 +108,7 @@ was written are listed below.
   FAIL  slack        81 of 84 items passed, 3066 s
   PASS  corners      17 of 17 items passed, 3066 s
   FAIL  ir           0 of 2 items passed, 3399 s
+  PASS  gatesim      22 of 22 items passed, 4916 s
 
 The failing items are listed below, each with its row in the pending list.
 

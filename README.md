@@ -31,7 +31,7 @@ names another run. Records of the runs that decided something are in
 |---|---|---|---|
 | Cells, all levels | about 292,000 placed | 320,827 final (8 x 26,425 + 109,427) at `ENGINES` = 8 | nearest value of `ENGINES` |
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +11.1 ps, hold +9.4 ps | met |
-| Top sign-off | SIGNOFF PASS | whole run of fdb9df0: crossings, lvs, electrical, slack and ir fail (runs/ record 'Sign-off runs'); its last checks had not ended when this was written | open |
+| Top sign-off | SIGNOFF PASS | whole run of fdb9df0: crossings, lvs, electrical, slack and ir fail, gatesim passes (runs/ record 'Sign-off runs'); its last checks had not ended when this was written | open |
 | Top placement | WNS no worse than -34 ps | -73.4 ps (TNS -4,518 ps); -32.4 ps before the top's chains and bank flips | open |
 | Top setup after routing | met | -107.2 ps (TNS -8,074 ps, 536 endpoints) at sign-off; -183.3 ps on the flow's global-route estimates | open |
 | Top hold at FF | met | met at sign-off, every mode | met |
@@ -49,7 +49,7 @@ names another run. Records of the runs that decided something are in
 | Power-virus ratio | at least 1.3 | 0.975 (`make virus-ratio`) | open |
 | Coverage | 90% of lines and branches | tile 100% and 100%; top 98.3% and 97.0% | met |
 | Mutants | 26 of 30, 14 of 20 in control | tile 27 and 20; top 26 and 15 (commit 12b14cf) | met |
-| MBIST and TAP on the final netlist | pass | tile's gate-level runs pass; top's not read yet | open at the top |
+| MBIST and TAP on the final netlist | pass | every bench run passes on both levels' synthesized and final netlists (sign-off gatesim, 22 of 22 each) | met |
 | Four-state reset | no unknown control output | pass (`make xcheck`) | met |
 
 ## RTL freeze
