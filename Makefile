@@ -69,7 +69,7 @@ OWN_CHECKS := chains-check tile-scan-shift top-scan-shift xcheck vt-check util-c
 signoff: tile-final tile-gds tile-abstract tile-netlist top-final top-gds top-netlist
 	status=0; \
 	signoff run signoff/lpm_tile.toml --record || status=1; \
-	signoff run signoff/lpm_top.toml -j 4 --record || status=1; \
+	signoff run signoff/lpm_top.toml -j 8 --record || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || { echo "FAIL $$check"; status=1; }; done; \
 	exit $$status
 
