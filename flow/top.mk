@@ -146,10 +146,15 @@ TOP_ECO_BALANCE_LIMIT := 8
 # pin as its load (flow/top/eco.tcl)
 TOP_ECO_SKEW_CELL    := BUFx2_ASAP7_75t_R
 TOP_ECO_SKEW_DELAY   := 15
+# Setup that the sign-off command's delay calculation takes from a path
+# out of a tile beyond this stage's reading: 18.0 ps on the worst such
+# path of the layout of commit 0a24e7b (+17.1 ps here, -0.87 ps there),
+# 13.6 ps of it on the clock trunk's row branch (flow/top/eco.tcl)
+TOP_ECO_TILE_MARGIN  := 18
 # Settings of the layout tool's own for this stage (tools/)
 export LAYOUT_ECO_TCL := $(CURDIR)/tools/eco_settings.tcl
 TOP_ECO_SETTINGS     := TOP_ECO_SLEW_MARGIN TOP_ECO_HOLD_MARGIN TOP_ECO_SETUP_MARGIN TOP_ECO_DELAY_CELLS \
-                        TOP_ECO_BALANCE_LIMIT TOP_ECO_SKEW_CELL TOP_ECO_SKEW_DELAY
+                        TOP_ECO_BALANCE_LIMIT TOP_ECO_SKEW_CELL TOP_ECO_SKEW_DELAY TOP_ECO_TILE_MARGIN
 
 top-eco: $(TOP_RESULTS)/6_1_fill.odb
 
@@ -162,7 +167,7 @@ $(TOP_RESULTS)/6_1_fill.odb: $(call stamp,top_eco)
 	  TOP_ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) TOP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
 	  TOP_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) TOP_ECO_DELAY_CELLS="$(TOP_ECO_DELAY_CELLS)" \
 	  TOP_ECO_BALANCE_LIMIT=$(TOP_ECO_BALANCE_LIMIT) TOP_ECO_SKEW_CELL=$(TOP_ECO_SKEW_CELL) \
-	  TOP_ECO_SKEW_DELAY=$(TOP_ECO_SKEW_DELAY)
+	  TOP_ECO_SKEW_DELAY=$(TOP_ECO_SKEW_DELAY) TOP_ECO_TILE_MARGIN=$(TOP_ECO_TILE_MARGIN)
 
 # ---------------------------------------------------------------------------
 # Final database, parasitics and GDS

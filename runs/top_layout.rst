@@ -696,7 +696,7 @@ pin 9.1 ps later and the register tree's leaf 4.5 ps earlier:
      - -0.87 ps
 
 Three attempts were made on the same placement, each through the repair
-stage and the final report. None is kept.
+stage and the final report. None of the three is kept.
 
 .. list-table::
    :header-rows: 1
@@ -717,10 +717,40 @@ stage and the final report. None is kept.
      - not run: the tiles came 16.4 ps after the top's registers, and the
        repair stage's balance delay ahead of the register tap overshot
 
-The miss stays open (``signoff/pending``). The next step is a row tree
-whose first branches are short enough that both delay calculations agree,
-with the tree's insertion kept by a lighter register tap, judged by the
-sign-off command's slack group before routing.
+A fourth attempt, kept, leaves the trunk and the data paths as they are
+and gives the capturing registers the skew that sign-off's reading takes
+from them. The repair stage (``flow/top/eco.tcl``) already clocks a port
+register that still misses through a buffer of its own
+(``TOP_ECO_SKEW_CELL``, 15 ps at SS), where every path that the register
+launches keeps twice that delay and its hold keeps the delay. The same
+step now takes every register of the top behind a tile output whose
+setup, read in the stage, stays under the setup aim plus
+``TOP_ECO_TILE_MARGIN`` (18 ps: the 18.0 ps between the two readings of
+the worst such path above, 13.6 ps of it on the row branch). On the
+layout of commit 852d414 (the same placement and route) it took 14
+registers: seven of the reorder banks' result pads (from ``u_tile_4``
+and ``u_tile_0``), six of ``u_crossbar.g_port[0]``'s spine (from
+``u_tile_0``) and one of the dispatcher's load registers (from
+``u_tile_7``), each with at least 91 ps of launch slack and 21 ps of
+hold before the buffer. The stage rerouted 660 nets to 0 violations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Setup at SS
+     - Hold at FF
+   * - Final report of the flow, one corner a session
+     - +0.1 ps (was +0.8 ps)
+     - +6.3 ps (was +6.7 ps)
+   * - Sign-off command, slack group alone (``--only slack``)
+     - +5.66 ps (was -0.87 ps)
+     - +3.26 ps (was +2.93 ps)
+
+The slack group passed every item and failed only on the pending row
+``lpm_top:slack``, which had nothing left to hold: the row is removed.
+The whole run of the commit that carries the step is in record 'Sign-off
+runs'.
 
 14. Not checked or failed
 =========================

@@ -274,6 +274,45 @@ foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -g
   puts [format "ECO: %s clocked through %s (setup %.1f ps, launch %.1f ps, hold %.1f ps)" \
     $name [get_full_name $buffer] [get_property $path slack] $launch_slack $hold_slack]
 }
+
+# Registers behind the tiles' outputs. The sign-off command's delay
+# calculation reads the clock trunk's row branches slower than this
+# session does, so that a path from a tile's output to a register of the
+# top loses up to TOP_ECO_TILE_MARGIN ps there that it keeps here. Where
+# such a path keeps less than that margin above the setup aim, the
+# register's clock comes through a buffer of its own in the same way and
+# under the same two conditions as at the ports.
+set tile_outputs [get_pins -of_objects [get_cells -filter "ref_name == lpm_tile" *] -filter "direction == output"]
+set tile_aim [expr {$::env(TOP_ECO_TILE_MARGIN) + $setup_margin}]
+foreach path [find_timing_paths -through $tile_outputs -path_delay max -group_path_count 500 \
+    -endpoint_path_count 1 -slack_max $tile_aim] {
+  set endpoint [get_property $path endpoint]
+  set register [get_cells -of_objects $endpoint]
+  set name [get_full_name $register]
+  if {[lsearch -exact $delayed $name] >= 0 || [get_property $register is_macro] || ![get_property $register is_sequential]} {
+    continue
+  }
+  set launched [find_timing_paths -from $register -path_delay max]
+  set held [find_timing_paths -to $register -path_delay min]
+  set launch_slack [expr {$launched eq "" ? inf : [get_property [lindex $launched 0] slack]}]
+  set hold_slack [expr {$held eq "" ? inf : [get_property [lindex $held 0] slack]}]
+  if {$launch_slack < 2 * $skew_delay || $hold_slack < $skew_delay + $hold_margin} {
+    puts [format "ECO: %s left as it is (launch %.1f ps, hold %.1f ps)" $name $launch_slack $hold_slack]
+    continue
+  }
+  set clock_pin [get_pins -of_objects $register -filter "is_clock == true"]
+  set box [[[ord::get_db_block] findInst $name] getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set buffer [insert_buffer -buffer_cell $skew_cell -load_pins $clock_pin \
+    -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
+    -buffer_name clk_tile_skew -net_name clk_tile_skew]
+  set_dont_touch $buffer
+  lappend delayed $name
+  puts [format "ECO: %s clocked through %s (setup %.1f ps from %s, launch %.1f ps, hold %.1f ps)" \
+    $name [get_full_name $buffer] [get_property $path slack] [get_full_name [get_property $path startpoint]] \
+    $launch_slack $hold_slack]
+}
+
 if {[llength $delayed] > 0} {
   repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
 }
