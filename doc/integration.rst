@@ -18,9 +18,10 @@ chip needs to place, time, power and test the block.
 
 The RTL and the outline were frozen at commit a0f5bd6 (Tewkesbury-LPM
 Specification, section 7). Figures below name the run that measured them.
-Where no run is named they come from the final databases of the top at
-commit 50cf674 and of the tile at commit fd4389b, which the hand-off views
-are written from.
+Where no run is named they come from release 1.0 (commit 98f174b): the
+final databases of both levels that a clean checkout of it built, which
+the hand-off views are written from, and the whole sign-off runs and the
+project's own checks of that checkout.
 
 2. Views
 ========
@@ -273,7 +274,11 @@ the SRAMs, whose views are typical only. Paths between ``clk`` and
 
 The clock enters on the west edge on the spine's centre line. A trunk runs
 east along the spine and branches to each tile's clock pin and to the
-top's register tree, and each tile builds its own tree. The insertion
+top's register tree, and each tile builds its own tree. Fifteen top
+registers behind tile outputs take their clock through one buffer of
+their own, about 15 ps later at SS than their neighbours (the repair
+stage's step for the row stream's entry registers found none to take in
+release 1.0). The insertion
 delay and skew below hold from the ``clk`` pin to every flop, the tiles'
 included.
 
@@ -286,17 +291,17 @@ included.
      - Measured
    * - Insertion delay, ``clk`` pin to any flop
      - 650 ps
-     - 477.4 ps at most, 457.4 ps mean, at SS (``make clock-check``)
+     - 479.3 ps at most, 455.1 ps mean, at SS (``make clock-check``)
    * - Skew
      - 120 ps
-     - 47.5 ps at SS
+     - 44.9 ps at SS
 
 The figures are from ``make clock-check`` (flat timing of both levels at
-SS on the sign-off netlists and SPEF of the top's layout of commit 0a24e7b
-and the tile's of commit 2632fbb). The timing views give the insertion at
+SS on the final netlists and SPEF of both levels of release 1.0). The
+timing views give the insertion at
 the ``clk`` pin of each corner, early and late with the on-chip
-variation, for a rising edge at zero slew: 409.8 to 464.7 ps at SS, 295.4
-to 343.3 ps at TT and 231.0 to 276.1 ps at FF. The hand-off SDC names the
+variation, for a rising edge at zero slew: 409.8 to 475.8 ps at SS, 295.4
+to 344.3 ps at TT and 231.0 to 276.1 ps at FF. The hand-off SDC names the
 arrival at the reference register of each clock, the same in every mode
 of the top, as listed below.
 
@@ -313,7 +318,7 @@ of the top, as listed below.
      - ``u_page_table.count[20]$_DFF_P_``
      - 443.4
      - 320.6
-     - 251.1
+     - 251.2
    * - ``tck``
      - ``u_tap.u_status_sync.stable[3]$_DFF_P_``
      - 232.0
@@ -546,7 +551,8 @@ every engine works on rows that partially match the pattern's segment.
      - 106.1
      - 426.2
 
-The top's whole sign-off run measured 526.49 mW over the virus window, the
+The top's whole sign-off run of release 1.0 measured 526.52 mW at TT over
+the virus window, the
 tiles included, and its IR analysis draws that power. For the IR analysis
 each 256x128 SRAM counts 5 mW, each 256x64 3 mW and each 64x64 2.5 mW,
 96 mW for all 22.
@@ -568,12 +574,12 @@ the figures of the final runs.
      - Measured at virus power
    * - Tile, every instance
      - 0.6%
-     - 0.318% on VDD, 0.320% on VSS (tile's whole sign-off run of commit
-       2632fbb)
+     - 0.318% on VDD, 0.320% on VSS (tile's whole sign-off run of
+       release 1.0)
    * - Top, bumps to the tile pins and top cells
      - 1.8%
      - 1.790% on VDD at the supply node of ``u_tile_6``, 1.541% on VSS at
-       that of ``u_tile_3`` (top's whole sign-off run of commit 95ad566)
+       that of ``u_tile_3`` (top's whole sign-off run of release 1.0)
    * - Top's drop at each tile plus the tile's own
      - 2.4%
      - 2.108% at worst, ``u_tile_6`` on VDD (``make ir-tiles``)
@@ -692,9 +698,9 @@ ignored, and ``rst_n`` abandons a running test.
 10. Known Limitations and Open Items
 ====================================
 
-The block is not signed off. The limitations of the block and its views,
-and every open row of the pending list with its figure and run, are listed
-below.
+Both levels are signed off by the sign-off command (release 1.0). The
+limitations of the block and its views, and every open row of the
+pending list with its figure and run, are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -702,27 +708,23 @@ below.
 
    * - Item
      - State
-   * - Top setup at sign-off (``lpm_top:slack``)
-     - -0.87 ps at SS in ``func``, ``capture`` and ``mbist`` on two
-       endpoints, from ``u_tile_0``'s ``rdreq_word`` outputs to
-       ``u_crossbar.g_port[0].u_port.spine``. The flow reads +17.1 ps on the
-       same path. The sign-off command's delay calculation reads the clock
-       trunk's long row branch 13.5 ps slower, so the tile's clock arrives
-       9.1 ps later and the capturing register 4.5 ps earlier than in the
-       flow. Every other path meets setup, and hold meets +2.9 ps at FF.
    * - Flat timing across the hierarchy (``flat_timing``)
-     - Setup -16.4 ps at SS in ``func``, ``capture`` and ``mbist`` on 1,032
+     - Setup -12.6 ps at SS in ``func``, ``capture`` and ``mbist`` on 563
        paths, every one from a row-stream input pin to the input port's
        entry registers. Their 370 ps input budget counts from the mean
        clock arrival of every flop; in flat timing that mean holds the
        tiles' flops, whose own trees clock them later, so the budget's
-       reference moves later while the entry registers stay early. Hold meets at FF (+8.6 ps),
-       ``shift`` meets, and every path across a tile edge meets (+5.6 ps
-       of setup at worst).
-   * - Sign-off of the top
-     - The top's whole run on commit 95ad566 (layout of commit 0a24e7b) ended
-       SIGNOFF OPEN, 28 checks passing, with the setup
-       slack above as its only miss.
+       reference moves later while the entry registers stay early. The
+       sign-off command, which times the tiles by their views, meets
+       these paths. Hold meets at FF (+8.4 ps), ``shift`` meets, and every
+       path across a tile edge meets (+24.7 ps of setup at worst). An
+       integrator who times the block flat should expect these paths to
+       read about 13 ps short against the budget's reference and time the
+       row stream against the hand-off SDC's reference register instead.
+   * - Sign-off of both levels
+     - Release 1.0 (commit 98f174b): SIGNOFF PASS for ``lpm_tile`` and for
+       ``lpm_top`` from one ``make signoff`` in a clean checkout; setup
+       +5.66 ps at SS and hold +3.26 ps at FF at the top.
    * - Empty pattern
      - A pattern with no segments matches every row, so ``LIKE ''``, which
        matches only rows of length 0, cannot be expressed.

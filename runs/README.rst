@@ -197,6 +197,25 @@ overflow and DRC are measured from the clock tree and routing on.
      - 92
      - 0
      - 89,964 with macros
+   * - Top, tile-output registers on their own clock buffer (commit 852d414
+       layout, sign-off slack group alone)
+     - Top layout
+     - GDS, slack group passes
+     - +0.1 (flow), +5.66 (sign-off)
+     - 0
+     - +6.3 (flow), +3.26 (sign-off)
+     - 92
+     - 0
+     - not recorded
+   * - Release 1.0, clean checkout (commit 98f174b)
+     - Sign-off runs
+     - GDS, SIGNOFF PASS at both levels
+     - +0.1 (flow), +5.66 (sign-off)
+     - 0
+     - +6.3 (flow), +3.26 (sign-off)
+     - 92
+     - 0
+     - 15,520 (sign-off, standard cells)
 
 Figures of the flow are those of its final report, one corner a session,
 from commit 2632fbb on. Overflow is global routing's last pass.
@@ -209,5 +228,9 @@ and GDS of each level, ``signoff.rst`` the whole sign-off runs, and
 ``checks_scan.rst``, ``checks_sta.rst`` and ``checks_power.rst`` the
 project's own checks, and ``handoff.rst`` the hand-off views, their checks
 and the IR table of the tile instances. The pictures
-``lpm_tile_placed.png`` and ``lpm_tile_routed.png`` are of commit 2632fbb,
-and ``lpm_top_placed.png`` and ``lpm_top_routed.png`` of commit 0a24e7b.
+``lpm_tile_placed.png``, ``lpm_tile_routed.png``, ``lpm_top_placed.png``
+and ``lpm_top_routed.png`` were drawn again by the clean checkout of
+release 1.0 (commit 98f174b) from its databases and came out byte for
+byte the same as the committed ones (tile of commit 2632fbb, top of
+commit 0a24e7b); the top's repair-stage buffers are too small to show at
+the picture's scale.

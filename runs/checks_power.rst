@@ -283,6 +283,28 @@ tile's grid was changed in the same step (record 'Tile layout to GDS',
 section 5). The IR table of the eight instances is in record 'Hand-off
 views', section 6.
 
+1.5 Release 1.0
+---------------
+
+``make signoff`` in the clean checkout of commit 98f174b ran
+``virus-ratio`` on that checkout's sign-off netlists and typical SPEF of
+both levels (record 'Sign-off runs', section 4):
+
+::
+
+  run          from_ns     to_ns    top_mw  tiles_mw  cells_mw   sram_mw  saif_pct
+  workload      924.46   4873.90     79.51    129.60    209.11    106.06     100.0
+  virus         524.62   4604.62    107.89    212.23    320.11    106.06     100.0
+  ratio 1.531 against at least 1.3 (parasitics: top SPEF, tile SPEF)
+  PASS
+
+The repair stage's 15 clock buffers behind tile outputs add 0.02 to
+0.03 mW to the top in each run and leave the ratio at 1.531.
+``ir-tiles`` in the same checkout gave the table of record 'Hand-off
+views', section 6, to the thousandth of a percent (only the top's VSS
+at 1.25 times reads 1.927% for 1.926%): worst ``u_tile_6`` on VDD, 2.108%
+(2.636% at 1.25 times), PASS.
+
 2. IR drop at each tile instance
 ================================
 

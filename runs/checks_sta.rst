@@ -69,6 +69,45 @@ sessions are independent, and ``make -j4 flat-timing`` runs four at once.
 3. Results
 ==========
 
+3.0 Release 1.0 (commit 98f174b)
+--------------------------------
+
+``make signoff`` in a clean checkout of commit 98f174b ran ``flat-timing``
+and ``clock-check`` after both levels' whole sign-off runs had passed
+(record 'Sign-off runs', section 4), on the flow's final netlists and
+SPEF of both levels in that checkout, one session per mode and corner,
+one after another (about 5 minutes each).
+
+::
+
+  setup/func/SS           -12.6      -2029.2        563  FAIL
+  hold/func/SS             27.8          0.0          0  ok
+  setup/func/FF           117.6          0.0          0  ok
+  hold/func/FF              8.4          0.0          0  ok
+  setup/capture/SS        -12.6      -2029.2        563  FAIL
+  setup/mbist/SS          -12.6      -2022.4        562  FAIL
+  setup/shift/SS           36.2          0.0          0  ok
+  hold/shift/FF             8.4          0.0          0  ok
+
+  Worst setup paths, slack ps
+     -12.6  s_axis_row_tdata[442] -> u_input_port.entry[1021]$_DFFE_PP_/D
+     -12.3  s_axis_row_tdata[440] -> u_input_port.entry[1019]$_DFFE_PP_/D
+  Worst setup paths across a tile edge, slack ps
+      24.7  u_tile_0/u_refill_arbiter.rdreq_word[4]$_DFF_P_/QN -> u_crossbar.g_port[0].u_port.spine[5]$_DFF_P_/D
+  Worst hold paths across a tile edge, slack ps (FF)
+      27.3  scan_in[124] -> u_tile_7/rddata_data_q[99]$_DFF_P_/SI
+
+Every failing path still runs from a row-stream input pin to an entry
+register of the input port, the cause of section 3.1; the paths across
+tile edges gained about 19 ps of setup from the repair stage's clock
+buffers behind tile outputs (record 'Top layout to GDS', section 13).
+The figures of section 3.1 read the sign-off command's netlists and
+SPEF of another layout, so the two are not compared path by path.
+
+The clock check read 434.4 to 479.3 ps from the ``clk`` pin to the
+56,881 flops at SS (mean 455.1 ps), a skew of 44.9 ps, inside 650 ps and
+120 ps, and every SRAM clock pin within 12.9 ps of the mean.
+
 3.1 Final layouts
 -----------------
 

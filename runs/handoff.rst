@@ -317,12 +317,65 @@ at a top cell (record 'Top layout to GDS', section 12).
   lpm_top   VSS   1.541              1.541    1.926       met (1.8)  361.6, 243.0
   PASS
 
-7. Not checked
+``make ir-tiles`` in the clean checkout of release 1.0 (commit 98f174b),
+on that checkout's whole runs of both levels, printed the same table,
+PASS, with the top's VSS at 1.25 times reading 1.927% (record 'Sign-off
+runs', section 4).
+
+7. Views of release 1.0 (commit 98f174b)
+========================================
+
+``make handoff`` ran from 18:41 to 19:06 in the clean checkout of commit
+98f174b whose ``make signoff`` is record 'Sign-off runs', section 4, in
+its build folder, which had started empty. It wrote the views from the
+final databases of both levels that this checkout had built (tile
+written 18:34, top 18:40 UTC) and exited 0. The manifest says "at commit
+98f174b", with no changes, and names 27 files. The check's lines are
+listed below.
+
+::
+
+  lpm_tile: signal pins in the LEF: 334
+  lpm_tile: pins against DEF: 336
+  lpm_tile: obstruction layers: M1 M2 M3 M4 M5 M6 LVTN LVTP RVTN RVTP
+  lpm_tile: pin shapes against GDS: 360
+  lpm_tile: pins of lpm_tile_slow.lib: 334   (typical and fast alike)
+  lpm_tile: ports of lpm_tile.v: 334
+  lpm_tile: ports of lpm_tile_lvs.v: 336
+  lpm_tile: lpm_tile_func.sdc findings: 0   (shift, capture, abstract alike)
+  PASS lpm_tile
+  lpm_top: signal pins in the LEF: 925
+  lpm_top: pins against DEF: 927
+  lpm_top: obstruction layers: M1 M2 M3 M4 M5 M6 M7 M8 M9 LVTN LVTP RVTN RVTP
+  lpm_top: pin shapes against GDS: 1068
+  lpm_top: pins of lpm_top_slow.lib: 925   (typical and fast alike)
+  lpm_top: ports of lpm_top.v: 925
+  lpm_top: ports of lpm_top_lvs.v: 927
+  lpm_top: lpm_top_func.sdc findings: 0   (shift, capture, mbist, abstract alike)
+  PASS lpm_top
+  PASS manifest: 27 files
+
+The reference registers and their arrivals at SS, TT and FF are listed
+below.
+
+::
+
+  handoff_sdc: lpm_top func clk u_page_table.count[20]$_DFF_P_/CLK 443.4 320.6 251.2
+  handoff_sdc: lpm_top func tck u_tap.u_status_sync.stable[3]$_DFF_P_/CLK 232.0 172.1 136.8
+  handoff_sdc: lpm_tile func clk g_engine[1].u_engine.match_vector[50]$_DFF_P_/CLK 196.5 141.7 111.4
+
+The top's timing views give 409.8 to 475.8 ps from the ``clk`` pin
+(early and late, rising, at zero slew) at SS, 295.4 to 344.3 ps at TT and
+231.0 to 276.1 ps at FF. The late end at SS is 11.1 ps later than in
+section 5: the repair stage now clocks 15 registers behind tile outputs
+through a buffer of their own (record 'Top layout to GDS', section 13).
+
+8. Not checked
 ==============
 
-- The views were written from a build folder that started empty at
-  commit 2632fbb and was brought to commit 0a24e7b stage by stage, not
-  from a clean checkout of the last commit.
+- The views of sections 1 to 6 were written from a build folder that
+  started empty at commit 2632fbb and was brought to commit 0a24e7b stage
+  by stage; those of section 7 come from a clean checkout.
 - LVS of the hand-off netlists against the GDS was not run, only their
   ports were compared.
 - The timing views were not timed at a chip against the flat block.

@@ -438,5 +438,137 @@ target's and a second, separate invocation), so its reports of this run are not
 used; it, ``clock-check``, ``virus-ratio`` and ``ir-tiles`` were not
 completed from this checkout, and their figures are those of the final
 layouts in records 'Flat timing and layout checks', section 3.1, and
-'Power-virus ratio and IR at each tile'. A whole ``make signoff`` from a
-clean checkout of a commit that holds the fix above has not been run.
+'Power-virus ratio and IR at each tile'. The whole ``make signoff`` from a
+clean checkout of a commit that holds the fix above is section 4.
+
+4. ``make signoff`` from a clean checkout of commit 98f174b (release 1.0)
+==========================================================================
+
+A clean clone of commit 98f174b with an empty build folder ran ``make
+signoff`` from 18:34 UTC. Commit 98f174b adds the repair stage's clock
+buffers for the registers behind tile outputs (record 'Top layout to
+GDS', section 13) to the target's fix of section 3 and to the top's run
+at 8 jobs. It also holds the removal of the pending row ``lpm_top:slack``.
+An earlier start of the same target on commit 852d414 (without those
+buffers) was stopped in the top's run, after the tile's had passed, when
+the slack group run alone on the new layout had passed; none of its
+figures are used.
+
+Layout of both levels to GDS took 7 minutes. The flow's final report,
+one corner a session, reads +0.1 ps of setup at SS and +6.3 ps of hold
+at FF at the top, +7.67 ps and +6.60 ps at the tile, with 0 router
+violations at both levels. The repair stage clocked 15 registers behind
+tile outputs through their own buffers.
+
+4.1 Tile
+--------
+
+``signoff run signoff/lpm_tile.toml --record`` took 6.5 minutes:
+
+::
+
+  PASS  slack        45 of 45 items passed, 79 s
+  PASS  gatesim      24 of 24 items passed, 332 s
+  PASS  mutants      2 of 2 items passed, 383 s
+  PASS  power        3 of 3 items passed, 385 s
+  PASS  ir           2 of 2 items passed, 404 s
+  SIGNOFF PASS lpm_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+  figures: ... die_area_um2=6170.3 ... power_mw=26.46 period_ns=0.68 setup_slack_ns=0.013665 hold_slack_ns=0.00791 timed_endpoints=28872
+
+4.2 Top
+-------
+
+``signoff run signoff/lpm_top.toml -j 8 --record`` took 61 minutes
+(18:48 to 19:49):
+
+::
+
+  PASS  slack        84 of 84 items passed, 948 s
+  PASS  gatesim      24 of 24 items passed, 976 s
+  PASS  power        4 of 4 items passed, 1007 s
+  PASS  ir           2 of 2 items passed, 1353 s
+  PASS  drc          3 of 3 items passed, 3044 s
+  PASS  mutants      2 of 2 items passed, 3080 s
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  goals        2 of 2 items passed, 0 s
+  SIGNOFF PASS lpm_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its main figures are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Setup slack at SS
+     - +5.66 ps in ``func``, ``capture`` and ``mbist``,
+       ``u_dispatcher.window_base_q[5]`` to ``u_dispatcher.room``
+   * - Hold slack at FF
+     - +3.26 ps, ``scan_in[124]`` to ``u_tile_7/scan_in[5]``
+   * - Static IR drop
+     - 1.790% on VDD at ``u_tile_6`` (263.8, 38.5 um), 1.541% on VSS at
+       ``u_tile_3`` (361.6, 243.0 um), against 1.8%
+   * - Power over the virus window
+     - 526.52 mW at TT (window 524.62 to 4,604.62 ns), each tile counted
+       with the 26.46 mW of its own run
+   * - Die area
+     - 121,133 um2 (goal at most 121,134)
+   * - Cell area
+     - 15,520.2 um2
+   * - Synthesized cells
+     - 80,818 (80,628 buffers and ties aside)
+   * - Timed endpoints
+     - 170,759
+   * - Coverage
+     - 98.7% of lines, 97.5% of branches
+   * - Mutants
+     - 26 of 30 caught, 18 of 20 in control
+   * - Netlist simulation
+     - 24 of 24 items, ``test=mbist`` (MBIST through the TAP) on the
+       synthesized and the final netlist among them
+
+4.3 The project's own checks
+----------------------------
+
+The target then ran the project's own checks one after another.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``chains-check``
+     - pass
+   * - ``tile-scan-shift``, ``top-scan-shift``
+     - pass, every chain
+   * - ``xcheck``
+     - pass
+   * - ``vt-check``
+     - pass, 0% SLVT (tile 26,264 cells, top 108,156, whole 318,268)
+   * - ``util-check``
+     - pass, tile 67.9% of the core (target 68% within 3 points), channels 11.958 um
+   * - ``flat-timing``
+     - fail: setup -12.6 ps at SS in ``func`` and ``capture`` (563
+       endpoints, -2,029.2 ps in all) and ``mbist`` (562), every one from
+       a row-stream input pin to an entry register of the input port;
+       ``shift`` meets (+36.2 ps); hold meets at SS (+27.8 ps) and FF
+       (+8.4 ps); the worst path across a tile edge meets setup by
+       +24.7 ps (pending row ``flat_timing``)
+   * - ``clock-check``
+     - pass, 479.3 ps at most from the ``clk`` pin to any of 56,881
+       flops at SS (mean 455.1 ps), skew 44.9 ps
+   * - ``virus-ratio``
+     - pass, ratio 1.531 (cells 320.11 mW under the virus, 209.11 mW under the workload, at TT with both SPEF)
+   * - ``ir-tiles``
+     - pass, worst ``u_tile_6`` on VDD, 1.790% at the top plus 0.318% in the tile, 2.108% (2.636% at 1.25 times); the top alone 1.790% on VDD and 1.541% on VSS
+
+Flat timing read the flow's final netlists and SPEF of both levels in
+this checkout (the target's defaults). The earlier figure of -16.4 ps on
+1,032 endpoints (record 'Flat timing and layout checks', section 3.1)
+read the sign-off command's netlists and SPEF of the layout of commit
+0a24e7b; the two differ in their extraction and in the repair stage's
+new clock buffers, and are not compared path by path.
+
+The target ended with status 2 (make's error exit), because ``flat-timing``
+failed. Both levels are signed off by the sign-off command; the flat
+timing of the row-stream inputs is the one open item.

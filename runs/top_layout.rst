@@ -727,8 +727,8 @@ step now takes every register of the top behind a tile output whose
 setup, read in the stage, stays under the setup aim plus
 ``TOP_ECO_TILE_MARGIN`` (18 ps: the 18.0 ps between the two readings of
 the worst such path above, 13.6 ps of it on the row branch). On the
-layout of commit 852d414 (the same placement and route) it took 14
-registers: seven of the reorder banks' result pads (from ``u_tile_4``
+layout of commit 852d414 (the same placement and route) it took 15
+registers: eight of the reorder banks' result pads (from ``u_tile_4``
 and ``u_tile_0``), six of ``u_crossbar.g_port[0]``'s spine (from
 ``u_tile_0``) and one of the dispatcher's load registers (from
 ``u_tile_7``), each with at least 91 ps of launch slack and 21 ps of
@@ -749,8 +749,8 @@ hold before the buffer. The stage rerouted 660 nets to 0 violations.
 
 The slack group passed every item and failed only on the pending row
 ``lpm_top:slack``, which had nothing left to hold: the row is removed.
-The whole run of the commit that carries the step is in record 'Sign-off
-runs'.
+The whole run of the commit that carries the step, commit 98f174b, is in
+record 'Sign-off runs', section 4 (SIGNOFF PASS at both levels).
 
 14. Not checked or failed
 =========================

@@ -14,53 +14,50 @@ is placed 8 times as `u_tile_0` to `u_tile_7`.
 
 ## Status
 
-The design is **not signed off**. The tile passes its whole sign-off run
-(SIGNOFF PASS, commit 2632fbb, under the power virus at the full input
-rate). The top's whole sign-off run on commit 95ad566 (layout of commit
-0a24e7b) ends SIGNOFF OPEN: 28 checks pass and one is open. The one
-check that fails is the top's setup slack: -0.87 ps at SS on two endpoints
-from `u_tile_0` to the crossbar, where the flow reads +17.1 ps, because
-the sign-off command's delay calculation reads the clock trunk's long row
-branches about 13.5 ps slower than the flow's. Three attempts at it are
-recorded, and the row is on `signoff/pending`. Every other check of the
-top passes, static IR drop included (1.790% on VDD and 1.541% on VSS
-against 1.8%). Of the project's own checks, flat timing across the
-hierarchy misses: -16.4 ps of setup at SS on the row-stream input paths
-(pending row `flat_timing`, three attempts recorded). Release 1.0 is not
-made (section Release).
+Both levels are **signed off** by the sign-off command: one `make
+signoff` from a clean checkout of commit 98f174b (release 1.0) gave
+SIGNOFF PASS for the tile `lpm_tile` (27 checks) and for the top
+`lpm_top` (29 checks, the tile's run read by its `levels` check), at the
+power virus, with IR drop, timing at every corner and mode, DRC, LVS,
+equivalence, netlist simulation (MBIST through the TAP among it),
+coverage and mutants passing. One of the project's own checks is open:
+flat timing across the hierarchy misses setup by -12.6 ps at SS on 563
+row-stream input paths (pending row `flat_timing`, three attempts
+recorded). Every other own check passes.
 
-Figures come from the tile's whole sign-off run on commit 2632fbb
-(`signoff run signoff/lpm_tile.toml -j 6 --record`) and the top's on
-commit 95ad566 (`signoff run signoff/lpm_top.toml -j 8 --record`), with
-the layout of commit 0a24e7b built by `make top-final` from the tile of
-commit 2632fbb, unless a row names another run. Records of the runs that
-decided something are in [runs/](runs/).
+Figures come from that run (runs/ record 'Sign-off runs', section 4):
+`signoff run signoff/lpm_tile.toml --record` and `signoff run
+signoff/lpm_top.toml -j 8 --record` on the layouts that the same clean
+checkout built, and the project's own checks after them, unless a row
+names another run. Records of the runs that decided something are in
+[runs/](runs/).
 
 | Target (the specification's) | Value | Measured | Status |
 |---|---|---|---|
-| Cells, all levels | about 292,000 placed | 318,253 (tile 26,264 placed eight times, top 108,141 of its own; tap cells left out) at `ENGINES` = 8 | nearest value of `ENGINES` |
+| Cells, all levels | about 292,000 placed | 318,268 (tile 26,264 placed eight times, top 108,156 of its own; tap and fill cells left out, `make vt-check`) at `ENGINES` = 8 | nearest value of `ENGINES` |
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +13.7 ps, hold +7.9 ps | met |
-| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 checks pass, setup slack open | open |
-| Top setup after routing | met | -0.87 ps at SS in func, capture and mbist at sign-off (2 endpoints); +0.8 ps at the flow's final report | open |
-| Top hold at FF | met | +2.9 ps at FF in every mode at sign-off; +6.7 ps at the flow's final report | met |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | met |
+| Top setup after routing | met | +5.66 ps at SS in func, capture and mbist at sign-off; +0.1 ps at the flow's final report | met |
+| Top hold at FF | met | +3.26 ps at FF in every mode at sign-off; +6.3 ps at the flow's final report | met |
 | Router violations | 0 | tile 0, top 0 | met |
 | Throughput (`bench_stream_bpc`) | 32 B/cycle at 8 engines | 60.93 B/cycle (`+test=workload`) | met |
 | Refill round trip | at most 12 cycles, built as exactly 12 | exactly 12 uncontended in every run (RTL assertions) | met in simulation |
-| Tile utilization | 68% | 68.2%, die 85.914 x 71.820 um (6,170.3 um2 of at most 6,171) | met |
+| Tile utilization | 68% | 67.9% of the core (`make util-check`), die 85.914 x 71.820 um (6,170.3 um2 of at most 6,171) | met |
 | Tile outline | square to 1.2:1 | core 1.20:1, long side along the spine | met |
 | Channels between tiles | at most 12 um | 11.958 um, top die 429.732 x 281.880 um (121,133 um2 of at most 121,134) | met |
 | Routing layers | tile M6, top M7, supply M9 | tile M2 to M6; top M2 to M7, grid to M9 | met |
-| Insertion delay, skew | 650 ps, 120 ps | 477.4 ps at most (mean 457.4 ps), skew 47.5 ps, from the `clk` pin to every flop at SS, tiles included (`make clock-check`) | met |
+| Insertion delay, skew | 650 ps, 120 ps | 479.3 ps at most (mean 455.1 ps), skew 44.9 ps, from the `clk` pin to every flop at SS, tiles included (`make clock-check`) | met |
 | SLVT share | at most 28% | 0% (RVT and LVT cells only), `make vt-check` | met |
 | Scan chains | at most 500 flops, balanced | tile 11 of 434/435, top 42 of 443/444, 130 ports; shift passes on every chain | met |
-| Static IR drop at power virus | tile 0.6%, top 1.8% | tile 0.318% (VDD) and 0.320% (VSS); top 1.790% (VDD, at `u_tile_6`'s supply node) and 1.541% (VSS, at `u_tile_3`'s) in the whole run, from the bumps | met |
+| Static IR drop at power virus | tile 0.6%, top 1.8% | tile 0.318% (VDD) and 0.320% (VSS); top 1.790% (VDD, at `u_tile_6`'s supply node) and 1.541% (VSS, at `u_tile_3`'s), from the bumps | met |
 | IR drop at each tile instance | 2.4% (3% at 1.25 times) | worst `u_tile_6` 2.108% on VDD (2.636% at 1.25 times), `make ir-tiles` | met |
-| Power-virus ratio | at least 1.3 | 1.531 (`make virus-ratio` on the final netlists) | met |
-| Coverage | 90% of lines and branches | tile 100% and 100%; top 98.7% and 97.5% (coverage check passes in the whole run) | met |
-| Mutants | 26 of 30, 14 of 20 in control | tile and top pass their bars in their whole runs, survivors listed in runs/ record 'Testbench, mutants and equivalence' | met |
-| MBIST and TAP on the final netlist | pass | the sign-off command's netlist simulation, 24 of 24 items, the `mbist` run (MBIST through the TAP) among them | met |
+| Power-virus ratio | at least 1.3 | 1.531 (`make virus-ratio` on the final netlists: 320.11 mW of cells under the virus against 209.11 mW under the workload) | met |
+| Power at the virus | reported | top 526.52 mW at TT, each tile counted with 26.46 mW | reported |
+| Coverage | 90% of lines and branches | tile 100% and 100%; top 98.7% and 97.5% | met |
+| Mutants | 26 of 30, 14 of 20 in control | tile and top pass their bars (top 26 of 30, 18 of 20 in control), survivors listed in runs/ record 'Testbench, mutants and equivalence' | met |
+| MBIST and TAP on the final netlist | pass | the sign-off command's netlist simulation, 24 of 24 items, `test=mbist` (MBIST through the TAP) on the final netlist among them | met |
 | Four-state reset | no unknown control output | pass (`make xcheck`) | met |
-| Flat timing across the hierarchy | met | setup -16.4 ps at SS on 1,032 row-stream input paths; hold +8.6 ps at FF; paths across tile edges +5.6 ps | open |
+| Flat timing across the hierarchy | met | setup -12.6 ps at SS on 563 row-stream input paths; hold +8.4 ps at FF; paths across tile edges +24.7 ps | open |
 
 ## RTL freeze
 
@@ -85,61 +82,53 @@ the full-size RTL of both levels, frozen; the testbench and reference
 model, with coverage and mutants above their bars; the power virus at the
 full input rate; constraints of every mode; both levels through scan
 stitching, clock tree, routing, a repair stage on the routed top, and GDS;
-the tile's whole sign-off (SIGNOFF PASS); the power grids of both levels
-under the virus (tile 0.320%, top 1.790% at worst); the hand-off views
-(`make handoff`); the project's own checks listed in the table above.
+the whole sign-off of both levels (SIGNOFF PASS) from a clean checkout;
+the power grids of both levels under the virus (tile 0.320%, top 1.790%
+at worst); the hand-off views (`make handoff`); the project's own checks
+listed in the table above, except flat timing.
 
-Open (each miss is listed in `signoff/pending` with its figure):
+Open (listed in `signoff/pending` with its figure):
 
-- Top setup at sign-off: -0.87 ps at SS on two endpoints, from
-  `u_tile_0`'s `rdreq_word` outputs through five repeaters to
-  `u_crossbar.g_port[0].u_port.spine[6]`. The flow reads +17.1 ps on the
-  same path. Both read the same extracted wires, but the sign-off
-  command's delay calculation puts the tile's clock pin 9.1 ps later and
-  the capturing register 4.5 ps earlier, mostly over the row tree's first
-  branch (196 um of net on one driver). A repair aimed 20 ps high,
-  repeaters on the row branches and trunk nets at twice the width and
-  spacing were tried and missed (runs/ record 'Top layout to GDS',
-  section 13).
 - Flat timing across the hierarchy (`make flat-timing`, pending row
-  `flat_timing`): setup -16.4 ps at SS in `func`, `capture` and `mbist`
-  (1,032 endpoints, -6,350.8 ps in all in `func`), every one from a
+  `flat_timing`): setup -12.6 ps at SS in `func`, `capture` and `mbist`
+  (563 endpoints, -2,029.2 ps in all in `func`), every one from a
   row-stream input pin to the input port's entry registers. Their input
   budget counts from the mean clock arrival of every flop, and in flat
   timing that mean holds the tiles' flops, which the tiles' own trees
   clock later than the top's, so the reference moves later while the
-  input registers stay early. Hold meets at FF (+8.6 ps), `shift` meets,
-  and every path across a tile edge meets (+5.6 ps setup at worst).
-  Delaying the input registers' clock branch by leaf, holding twice their
-  delay in hold margin, and skew per register were tried and missed
-  (runs/ record 'Flat timing and layout checks').
+  input registers stay early. The sign-off command, which times the
+  tiles by their views, meets the same paths. Hold meets at FF (+8.4 ps),
+  `shift` meets, and every path across a tile edge meets (+24.7 ps setup
+  at worst). Delaying the input registers' clock branch by leaf, holding
+  twice their delay in hold margin, and skew per register were tried and
+  missed (runs/ record 'Flat timing and layout checks').
 
-## Clean-checkout run
-
-`make signoff` from a clean checkout of commit 95ad566 rebuilt both
-levels to GDS in 8 minutes with the same layout (the flow's final report
-+0.8 ps setup at SS and +6.7 ps hold at FF at the top, 0 router
-violations). It found a fault of the make target: the tile's final DEF,
-which the tile's sign-off configuration reads, was not built, so the
-tile's run failed on the missing file and the top's `levels` check
-failed after it. The target builds the DEF from commit afdb1e3. In the
-same checkout, with the DEF built, the tile's whole run gave SIGNOFF PASS
-(+13.7 ps setup, +7.9 ps hold), and the top's run of the target read the
-same -0.868 ps on the same two endpoints. The project's scan, reset,
-Vt-share and utilization checks passed in it; flat timing, the clock
-check, the virus ratio and the IR table were not completed from that
-checkout. Record: runs/ 'Sign-off runs', section 3.
+The top's setup slack, open until commit 98f174b at -0.87 ps on two
+paths out of `u_tile_0`, closed on a fourth attempt: the repair stage
+clocks each top register behind a tile output, whose setup in the flow
+stays under the 18 ps by which the sign-off command's delay calculation
+reads such paths slower, through a buffer of its own (runs/ record 'Top
+layout to GDS', section 13).
 
 ## Release
 
-Release 1.0 is not made yet. It needs a whole `make signoff` from a clean
-checkout of one commit that holds the make target's fix, then `make
-handoff` from the same checkout; neither has run on such a commit. The
-design is not signed off: the top's setup slack (-0.87 ps) and the flat
-timing of the row-stream inputs (-16.4 ps) are open, each with its three
-attempts. The hand-off views built by `make handoff` so far come from the
-incremental build of the layout of commit 0a24e7b (runs/ record 'Hand-off
-views').
+**Release 1.0** is commit 98f174b. From a clean clone of it with an empty
+build folder, `make signoff` (from 18:34 UTC on 2026-12-22) rebuilt both
+levels to GDS in 7 minutes, gave SIGNOFF PASS for `lpm_tile` and for
+`lpm_top`, and ran the project's own checks, of which all passed but
+`flat-timing`, so the target itself exits with a failure. `make handoff`
+in the same checkout wrote the hand-off views of both levels from that
+checkout's final databases, with a manifest at commit 98f174b, and its
+cross-checks passed (27 files; runs/ record 'Hand-off views', section
+7). The state of each target is the table above; the one open item is
+the flat timing of the row-stream inputs. Records: runs/ 'Sign-off
+runs', section 4.
+
+Commits after 98f174b change only documents and records.
+
+An earlier clean-checkout run, of commit 95ad566, found that the target
+did not build the tile's final DEF (fixed in commit afdb1e3); runs/
+'Sign-off runs', section 3.
 
 ## Building and testing
 
