@@ -151,10 +151,16 @@ TOP_ECO_SKEW_DELAY   := 15
 # path of the layout of commit 0a24e7b (+17.1 ps here, -0.87 ps there),
 # 13.6 ps of it on the clock trunk's row branch (flow/top/eco.tcl)
 TOP_ECO_TILE_MARGIN  := 18
+# What the balance step equalizes between the tiles' registers and the
+# top's: middle (of the two arrival ranges, release 1.0) or mean
+# (flow/top/clock_balance.tcl)
+TOP_ECO_BALANCE      ?= middle
+TOP_ECO_BALANCE_OFFSET ?= 0
 # Settings of the layout tool's own for this stage (tools/)
 export LAYOUT_ECO_TCL := $(CURDIR)/tools/eco_settings.tcl
 TOP_ECO_SETTINGS     := TOP_ECO_SLEW_MARGIN TOP_ECO_HOLD_MARGIN TOP_ECO_SETUP_MARGIN TOP_ECO_DELAY_CELLS \
-                        TOP_ECO_BALANCE_LIMIT TOP_ECO_SKEW_CELL TOP_ECO_SKEW_DELAY TOP_ECO_TILE_MARGIN
+                        TOP_ECO_BALANCE_LIMIT TOP_ECO_SKEW_CELL TOP_ECO_SKEW_DELAY TOP_ECO_TILE_MARGIN \
+                        TOP_ECO_BALANCE TOP_ECO_BALANCE_OFFSET
 
 top-eco: $(TOP_RESULTS)/6_1_fill.odb
 
@@ -167,7 +173,8 @@ $(TOP_RESULTS)/6_1_fill.odb: $(call stamp,top_eco)
 	  TOP_ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) TOP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
 	  TOP_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) TOP_ECO_DELAY_CELLS="$(TOP_ECO_DELAY_CELLS)" \
 	  TOP_ECO_BALANCE_LIMIT=$(TOP_ECO_BALANCE_LIMIT) TOP_ECO_SKEW_CELL=$(TOP_ECO_SKEW_CELL) \
-	  TOP_ECO_SKEW_DELAY=$(TOP_ECO_SKEW_DELAY) TOP_ECO_TILE_MARGIN=$(TOP_ECO_TILE_MARGIN)
+	  TOP_ECO_SKEW_DELAY=$(TOP_ECO_SKEW_DELAY) TOP_ECO_TILE_MARGIN=$(TOP_ECO_TILE_MARGIN) \
+	  TOP_ECO_BALANCE=$(TOP_ECO_BALANCE) TOP_ECO_BALANCE_OFFSET=$(TOP_ECO_BALANCE_OFFSET)
 
 # ---------------------------------------------------------------------------
 # Final database, parasitics and GDS

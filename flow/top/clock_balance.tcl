@@ -86,5 +86,28 @@ proc tile_gap {register_pins tile_pins} {
   set tile_late_arrival [expr {$pin_late + $tile_late}]
   puts [format "Registers %.1f to %.1f ps, tile registers %.1f to %.1f ps" \
     $register_early $register_late $tile_early_arrival $tile_late_arrival]
+  # TOP_ECO_BALANCE = mean: the tiles' registers, at the middle of their
+  # own insertion after the mean arrival at their clock pins, against the
+  # mean arrival of the top's registers. Flat, the port budgets count from
+  # the mean of every flop, two thirds of them in the tiles, so equal means
+  # keep that reference where sign-off, which times the tiles by their
+  # views, finds it. Otherwise the middles of the two ranges.
+  if {[info exists ::env(TOP_ECO_BALANCE)] && $::env(TOP_ECO_BALANCE) eq "mean"} {
+    set tile_mean [expr {[mean_arrival $tile_pins] + ($tile_early + $tile_late) / 2}]
+    set register_mean [mean_arrival $register_pins]
+    puts [format "Register mean %.1f ps, tile register mean %.1f ps" $register_mean $tile_mean]
+    set offset [expr {[info exists ::env(TOP_ECO_BALANCE_OFFSET)] ? $::env(TOP_ECO_BALANCE_OFFSET) : 0.0}]
+    return [expr {$tile_mean - $register_mean + $offset}]
+  }
   return [expr {($tile_early_arrival + $tile_late_arrival - $register_early - $register_late) / 2}]
+}
+
+proc mean_arrival {pins} {
+  set sum 0.0
+  set count 0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  return [expr {$sum / $count}]
 }
