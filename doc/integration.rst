@@ -721,6 +721,9 @@ pending list with its figure and run, are listed below.
        integrator who times the block flat should expect these paths to
        read about 13 ps short against the budget's reference and time the
        row stream against the hand-off SDC's reference register instead.
+       A repair-stage setting that balances the means of the tiles' and
+       the top's register arrivals meets flat timing in every mode on the
+       same routed database, but is not in release 1.0.
    * - Sign-off of both levels
      - Release 1.0 (commit 98f174b): SIGNOFF PASS for ``lpm_tile`` and for
        ``lpm_top`` from one ``make signoff`` in a clean checkout; setup

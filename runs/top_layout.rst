@@ -752,7 +752,79 @@ The slack group passed every item and failed only on the pending row
 The whole run of the commit that carries the step, commit 98f174b, is in
 record 'Sign-off runs', section 4 (SIGNOFF PASS at both levels).
 
-14. Not checked or failed
+14. Tiles against the register tree by their means
+==================================================
+
+Release 1.0 (commit 98f174b) meets sign-off but its flat timing misses
+setup by -12.6 ps at SS on 563 row-stream input paths (record 'Flat
+timing and layout checks', section 3.0). The port budgets count from the
+mean clock arrival of the flops. Sign-off, which times the tiles by their
+views, takes the top's flops alone; flat timing takes all 56,881, 38,240
+of them in the tiles. The release's clock check puts the top's flops at
+434.4 to 479.3 ps and the tiles' at 451.6 to 469.2 ps, with a flat mean
+of 455.1 ps, while the budgets' register in sign-off sits at 443.4 ps:
+the tiles' mean is about 17.4 ps after the top's
+((18,641 x 443.4 + 38,240 x T) / 56,881 = 455.1 gives T = 460.8 ps). The
+repair stage balanced the middles of the two ranges (-1.0 ps), which
+leaves the means apart.
+
+The stage now has a setting ``TOP_ECO_BALANCE``: ``middle`` (the default,
+as in release 1.0) or ``mean``, which compares the mean arrival of the
+top's registers with the tiles' registers at the middle of their view's
+insertion after the mean arrival at their clock pins
+(``flow/top/clock_balance.tcl``). In its two-corner session the stage
+reads that gap as 4.1 ps on the release's layout, where the flat clock
+check reads 17.4 ps, because it takes the top's registers at their late
+arrival and the tiles at the middle of their view. ``TOP_ECO_BALANCE_OFFSET``
+adds the difference, 13.3 ps, measured on this one layout.
+
+Run on the routed database of commit 98f174b with ``make top-final
+top-netlist TOP_ECO_BALANCE=mean TOP_ECO_BALANCE_OFFSET=13.3``, the stage
+put a BUFx12f ahead of the register tap: of the delay cells that it
+tries, this fastest one adds about 25.5 ps there (BUFx2 about 40 ps), more
+than the gap, and leaves -8.1 ps by the stage's reading, and one register behind a tile output still took its own clock
+buffer (15 in the release). The router ended with 0 violations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Release 1.0 (middle)
+     - Means balanced
+   * - Final report of the flow, setup at SS / hold at FF
+     - +0.1 ps / +6.3 ps
+     - +2.6 ps / +4.8 ps
+   * - Sign-off command, slack group alone, setup / hold
+     - +5.66 ps / +3.26 ps (whole run)
+     - +3.40 ps / +4.94 ps (84 of 84 items)
+   * - Flat timing, setup at SS in ``func``, ``capture``, ``mbist``
+     - -12.6 ps, 563 endpoints
+     - +3.8 ps, ``s_axis_row_tdata[160]`` to ``u_input_port.entry[160]``
+   * - Flat timing, ``shift`` at SS; hold at FF in every mode
+     - +36.2 ps; +8.4 ps
+     - +36.3 ps; +8.6 ps
+   * - Flat, worst setup across a tile edge
+     - +24.7 ps
+     - +27.1 ps, ``u_crossbar.rddata_engine[3]`` into ``u_tile_0``
+   * - Clock check: latest flop, skew, mean
+     - 479.3 ps, 44.9 ps, 455.1 ps
+     - 503.8 ps, 52.2 ps, 462.2 ps (limits 650 ps and 120 ps)
+
+Every mode and corner of the flat timing meets, and the sign-off
+command's slack group passes. This is the fourth attempt at the pending
+row ``flat_timing``, and the first to meet it. It has not been through a
+whole sign-off run or the other own checks (power, IR, netlist
+simulation, virus ratio), so the flow's default stays ``middle``, the
+release's, and the row stays open until a whole ``make signoff`` of a
+commit with ``TOP_ECO_BALANCE = mean`` passes. The offset is measured on
+one layout; a stage that reads the tiles' and the top's means on the
+same terms would not need it.
+
+With the defaults, the same stage on the same routed database wrote a
+final DEF byte for byte equal to that of release 1.0's clean checkout,
+with the same final report (+0.1 ps setup at SS, +6.3 ps hold at FF).
+
+15. Not checked or failed
 =========================
 
 The runs before commit 8ed01c2 never reached 0 router violations (107

@@ -101,7 +101,16 @@ Open (listed in `signoff/pending` with its figure):
   `shift` meets, and every path across a tile edge meets (+24.7 ps setup
   at worst). Delaying the input registers' clock branch by leaf, holding
   twice their delay in hold margin, and skew per register were tried and
-  missed (runs/ record 'Flat timing and layout checks').
+  missed (runs/ record 'Flat timing and layout checks'). A fourth
+  attempt after the release, the repair stage balancing the means of the
+  tiles' and the top's register arrivals in place of the middles of their
+  ranges (`make top-final top-netlist TOP_ECO_BALANCE=mean
+  TOP_ECO_BALANCE_OFFSET=13.3`), meets flat timing in every mode (+3.8 ps
+  setup at SS, +8.6 ps hold at FF) and passes the sign-off command's
+  slack group alone (+3.40 ps, +4.94 ps), but has had no whole sign-off
+  run, so the flow's default stays that of release 1.0 (runs/ record
+  'Top layout to GDS', section 14). Closing the row needs a whole `make
+  signoff` from a clean checkout of a commit that makes it the default.
 
 The top's setup slack, open until commit 98f174b at -0.87 ps on two
 paths out of `u_tile_0`, closed on a fourth attempt: the repair stage
@@ -124,7 +133,10 @@ cross-checks passed (27 files; runs/ record 'Hand-off views', section
 the flat timing of the row-stream inputs. Records: runs/ 'Sign-off
 runs', section 4.
 
-Commits after 98f174b change only documents and records.
+Commits after 98f174b change only documents and records, and add the
+repair stage's `TOP_ECO_BALANCE` and `TOP_ECO_BALANCE_OFFSET` settings,
+whose defaults (`middle`, 0) give release 1.0's stage: rerun with them,
+the stage wrote the release's final DEF byte for byte.
 
 An earlier clean-checkout run, of commit 95ad566, found that the target
 did not build the tile's final DEF (fixed in commit afdb1e3); runs/
