@@ -22,8 +22,10 @@ power virus, with IR drop, timing at every corner and mode, DRC, LVS,
 equivalence, netlist simulation (MBIST through the TAP among it),
 coverage and mutants passing. One of the project's own checks is open:
 flat timing across the hierarchy misses setup by -12.6 ps at SS on 563
-row-stream input paths (pending row `flat_timing`, three attempts
-recorded). Every other own check passes.
+row-stream input paths in release 1.0 (pending row `flat_timing`, three
+attempts recorded; a fourth, made after the release, meets it but has
+had no whole sign-off run, section Closed and open). Every other own
+check passes.
 
 Figures come from that run (runs/ record 'Sign-off runs', section 4):
 `signoff run signoff/lpm_tile.toml --record` and `signoff run
