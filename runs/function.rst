@@ -63,6 +63,28 @@ The refill assertions of the engines and the crossbar (every landing at
 least 12 cycles after its credit, exactly 12 when uncontended, never on a
 register that holds bytes) are on in every run and never fired.
 
+The ``mbist`` run ends by checking that MBIST finds a faulty memory and
+names it. The memory models share a package in which the testbench sets an
+instance path, a data bit and a stuck value, and the model whose own path
+ends with that path returns the stuck value at that bit on every read.
+Escapes are taken out of the model's path before the compare, so one path
+selects the memory on the RTL and on the netlists, where the names above a
+macro are flattened and escaped. For each of the 22 memories in turn, stuck
+at 0 in even ones and at 1 in odd ones, a test started through the TAP must
+end with done, any failed and that memory's fail bit alone set in
+MBIST_STATUS (Tewkesbury-LPM Interface Specification, section 5.3). A last
+test with no fault must pass clean, which also shows the fail bits cleared
+at the start. The path is empty except in this part of the run, so every
+other run sees memories without faults.
+
+The fault tests take 104,289 cycles, about 6 s in Verilator on the RTL and
+18 s on the final netlist of release 1.0. Each test takes 4,510 cycles from
+MBIST_START to the read of done and holds the input for 2,649 of them. The
+sign-off command takes twelve runs at most and the bench already has
+twelve, so the tests are the last part of ``mbist`` rather than a run of
+their own (``+test=mbist_faults`` runs them alone). The twelve runs
+together take 21 s on the RTL, inside the command's 40 s.
+
 2. Mutants
 ==========
 
@@ -241,7 +263,7 @@ visible at the ports, as listed below.
    * - ``lpm_top``
      - BIST compare of the even match bank stuck off
      - A fail can be seen only with a faulty memory, and the memory models
-       have none
+       had none. ``mbist`` now catches it (number 5 below).
    * - ``lpm_top``
      - Request credit of port 4 pulsing in every cycle (12b14cf)
      - Tile 4's credit count wraps, which only delays a refill request or a
@@ -293,10 +315,11 @@ all three copies, as the mutant run found.
 ``longrows`` missed the engine fault because the slow engine takes the
 second row of its group, early enough to end at 1,833 cycles, inside the
 run's limit of 1,920. The other survivors change nothing that the
-specification makes visible at the ports, as listed below. The four
-timing-sensitive ones (numbers 2, 24, 25 and 101) and number 102 were also
-run by hand through ``dispatch``, ``workload``, ``longrows`` and
-``backpressure`` or ``offsets``, and pass them all.
+specification makes visible at the ports, as listed below, except number
+5, which a run now catches. The four timing-sensitive ones (numbers 2, 24,
+25 and 101) and number 102 were also run by hand through ``dispatch``,
+``workload``, ``longrows`` and ``backpressure`` or ``offsets``, and pass
+them all.
 
 .. list-table::
    :header-rows: 1
@@ -313,8 +336,11 @@ run by hand through ``dispatch``, ``workload``, ``longrows`` and
        a busy tile arbiter (``workload`` 61.02 B/cycle against 60.93).
    * - ``lpm_top``
      - BIST compare of the even match bank stuck off (number 5)
-     - A fail can be seen only with a faulty memory, and the memory models
-       have none
+     - Caught by ``mbist``, now that the memory models take a stuck bit. On a copy
+       of the RTL with this compare stuck off, run in Verilator, the run
+       fails with ``MBIST with u_reorder.g_bank[0].u_bank.u_macro bit 0
+       stuck at 0: status 000001, expected 100003``, and it passes on the
+       unchanged RTL.
    * - ``lpm_top``
      - Request credit of port 4 pulsing in every cycle (number 24)
      - Tile 4's credit count wraps, but at 8 engines with one request out

@@ -1575,7 +1575,8 @@ module lpm_tb;
   endtask
 
   // -------------------------------------------------------------------------
-  // mbist: TAP instructions, MBIST in mid-traffic and against rst_n
+  // mbist: TAP instructions, MBIST in mid-traffic, against rst_n and with
+  // a stuck bit in each SRAM
   // -------------------------------------------------------------------------
   bit mbist_busy;
 
@@ -1698,6 +1699,81 @@ module lpm_tb;
     mbist_check(status, "after rst_n");
     for (int i = 0; i < 3; i++) begin
       batch = random_batch(120, 0, 60);
+      send_batch(batch);
+    end
+    wait_idle();
+
+    // A stuck bit in each SRAM in turn
+    test_mbist_faults();
+  endtask
+
+  // -------------------------------------------------------------------------
+  // mbist_faults: a stuck data bit in each SRAM in turn, then none
+  // -------------------------------------------------------------------------
+  // SRAM n has fail bit n + 2 of MBIST_STATUS: row banks 0 to 15, offset
+  // banks 0 and 1, then the reorder banks match even, valid even, match odd
+  // and valid odd
+  function automatic string sram_path(int sram);
+    if (sram < 16)
+      return $sformatf("u_row_buffer.g_bank[%0d].u_ram.u_macro", sram);
+    if (sram < 18)
+      return $sformatf("u_offset_store.u_bank_%0d.u_macro", sram - 16);
+    return $sformatf("u_reorder.g_bank[%0d].u_bank.u_macro", sram - 18);
+  endfunction
+
+  // March C- reads every word as 0 and as 1, so any stuck bit must fail.
+  // The row banks take the first and the last bit of each 16-bit compare
+  // group in turn.
+  function automatic int sram_fault_bit(int sram);
+    if (sram < 16)
+      return 16 * (sram % 8) + 15 * (sram / 8);
+    if (sram < 18)
+      return sram == 16 ? 37 : 63;
+    return 21 * (sram - 18);
+  endfunction
+
+  task automatic test_mbist_faults();
+    lpm_batch    batch;
+    logic [23:0] status;
+    logic [23:0] expected;
+    longint      started;
+    longint      longest;
+
+    cycle_limit   = cycle + 160000;
+    longest       = 0;
+    ready_low_max = 0;
+
+    // Stuck at 0 in even SRAMs and at 1 in odd ones, with no traffic, so
+    // the fault reaches no result
+    for (int sram = 0; sram < 22; sram++) begin
+      lpm_sram_fault::instance_path = sram_path(sram);
+      lpm_sram_fault::bit_index     = sram_fault_bit(sram);
+      lpm_sram_fault::stuck_value   = sram % 2;
+      expected = 24'b11 | (24'd1 << (sram + 2));
+      started  = cycle;
+      mbist_start();
+      mbist_wait(status, 40);
+      longest = cycle - started > longest ? cycle - started : longest;
+      lpm_sram_fault::instance_path = "";
+      if (status !== expected)
+        fail($sformatf("MBIST with %s bit %0d stuck at %0d: status %06h, expected %06h",
+                       sram_path(sram), sram_fault_bit(sram), sram % 2, status, expected));
+      else
+        $display("TAP: MBIST with %s bit %0d stuck at %0d failed as expected, status %06h",
+                 sram_path(sram), sram_fault_bit(sram), sram % 2, status);
+    end
+    $display("mbist_faults: longest test %0d cycles from MBIST_START to the done read, input held %0d cycles",
+             longest, ready_low_max);
+
+    // No fault: every fail bit clears at the start
+    mbist_start();
+    mbist_wait(status, 40);
+    mbist_check(status, "with no fault");
+
+    // Traffic after the tests
+    send_like("%m_b%", 1'b0);
+    for (int i = 0; i < 3; i++) begin
+      batch = random_batch(100, 0, 60);
       send_batch(batch);
     end
     wait_idle();
@@ -1966,6 +2042,7 @@ module lpm_tb;
       "longrows":     test_longrows();
       "reset":        test_reset();
       "mbist":        test_mbist();
+      "mbist_faults": test_mbist_faults();
       "random":       test_random();
       "dispatch":     test_dispatch();
       default:        fatal({"unknown test ", test_name});

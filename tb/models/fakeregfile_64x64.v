@@ -1,6 +1,42 @@
 // ---------------------------------------------------------------------------
 // fakeregfile_64x64.v  Simulation model of the 64x64 register file macro
 // ---------------------------------------------------------------------------
+// Each model carries the fault package, so that any one of them compiles
+// alone. The first one read defines it.
+`ifndef LPM_SRAM_FAULT
+`define LPM_SRAM_FAULT
+package lpm_sram_fault;
+
+  // Stuck data bit of one instance, off while the path is empty
+  string instance_path = "";
+  int    bit_index     = 0;
+  bit    stuck_value   = 1'b0;
+
+  // A netlist flattens and escapes the names above a macro and may prefix
+  // them, so an instance is named by the end of its path, without escapes.
+  function automatic string plain(string path);
+    string name;
+    name = "";
+    for (int i = 0; i < path.len(); i++) begin
+      if (path[i] != "\\" && path[i] != " ") begin
+        name = {name, path.substr(i, i)};
+      end
+    end
+    return name;
+  endfunction
+
+  function automatic bit selects(string path);
+    int tail;
+    if (instance_path == "") begin
+      return 1'b0;
+    end
+    tail = path.len() - instance_path.len();
+    return tail >= 0 && path.substr(tail, path.len() - 1) == instance_path;
+  endfunction
+
+endpackage
+`endif
+
 module fakeregfile_64x64 (
   wclk,
   waddr_in,
@@ -25,6 +61,10 @@ module fakeregfile_64x64 (
 
   reg [63:0]  mem [0:63];
   integer     word;
+  string      path;
+
+  // Own path, for the fault selection
+  initial path = lpm_sram_fault::plain($sformatf("%m"));
 
   // Masked write
   always @(posedge wclk) begin
@@ -45,6 +85,9 @@ module fakeregfile_64x64 (
         rdata_out <= {64{1'bx}};
       end else begin
         rdata_out <= mem[raddr_in];
+        if (lpm_sram_fault::selects(path) && lpm_sram_fault::bit_index < 64) begin
+          rdata_out[lpm_sram_fault::bit_index] <= lpm_sram_fault::stuck_value;
+        end
       end
     end else if (ren_in !== 1'b0) begin
       rdata_out <= {64{1'bx}};
