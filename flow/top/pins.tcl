@@ -56,8 +56,56 @@ set_io_pin_constraint -pin_names clk \
 set_io_pin_constraint -pin_names {rst_n test_mode scan_en} \
   -region [edge_range left [expr {$spine_centre - 8.0}] [expr {$spine_centre + 8.0}]]
 
-set_io_pin_constraint -pin_names [ports_matching s_axis_row_*] \
-  -region [edge_range left $spine_low $spine_high]
+# Row stream pins in byte lanes (eight data bits, then the lane's keep
+# bit), evenly over the spine's height on each side of the clock and reset
+# group, with the control pins next to that group. The input FIFO's entries
+# are placed at their pins after global placement (entry_place.tcl), so the
+# spacing here sets how densely they pack. Left to the pin placer, the pins
+# gathered at 0.1 um in the north third, and the entries and their hold
+# buffers beside them did not route.
+set lane_pins {}
+for {set lane 0} {$lane < 64} {incr lane} {
+  set pins {}
+  for {set bit 0} {$bit < 8} {incr bit} {
+    lappend pins "s_axis_row_tdata\[[expr {8 * $lane + $bit}]\]"
+  }
+  lappend pins "s_axis_row_tkeep\[$lane\]"
+  lappend lane_pins $pins
+}
+set control_pins {s_axis_row_tvalid s_axis_row_tready s_axis_row_tlast s_axis_row_tuser[0] s_axis_row_tuser[1]}
+set row_pins [concat {*}$lane_pins $control_pins]
+if {[lsort $row_pins] ne [lsort [ports_matching s_axis_row_*]]} {
+  error "pins.tcl: the row stream ports differ from the byte lanes"
+}
+
+set centre_gap 9.0
+set south [concat {*}[lrange $lane_pins 0 31]]
+set north [concat [lreverse $control_pins] {*}[lrange $lane_pins 32 end]]
+set south [lreverse $south]
+
+# Pins on the horizontal pin layer's tracks, drawn as the pin placer draws them
+set pin_layer $::env(IO_PLACER_H)
+set pin_size {0.084 0.024}
+set tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer $pin_layer]] getGridY]
+set track_origin [lindex $tracks 0]
+set track_step [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
+proc on_track {y origin step dbu} {
+  set offset [expr {round(($y * $dbu - $origin) / double($step))}]
+  return [expr {($origin + $offset * $step) / double($dbu)}]
+}
+
+# Southward from the gap, then northward from it
+foreach {pins start end} [list $south [expr {$spine_centre - $centre_gap}] $spine_low \
+                              $north [expr {$spine_centre + $centre_gap}] $spine_high] {
+  set pitch [expr {($end - $start) / double([llength $pins])}]
+  set index 0
+  foreach name $pins {
+    set y [on_track [expr {$start + ($index + 0.5) * $pitch}] $track_origin $track_step $dbu]
+    place_pin -pin_name $name -layer $pin_layer -location [list [expr {[lindex $pin_size 0] / 2}] $y] \
+      -pin_size $pin_size -force_to_die_boundary
+    incr index
+  }
+}
 
 # ---------------------------------------------------------------------------
 # East edge: bitmap stream and TAP

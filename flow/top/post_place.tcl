@@ -1,0 +1,9 @@
+# ---------------------------------------------------------------------------
+# post_place.tcl  Steps after global placement of lpm_top
+# ---------------------------------------------------------------------------
+
+set hook_dir [file dirname [info script]]
+
+# Entries before the chains, which are stitched by location
+source [file join $hook_dir entry_place.tcl]
+source [file join $hook_dir scan.tcl]
