@@ -171,19 +171,21 @@ TILE_LEF            ?= $(TILE_RESULTS)/lpm_tile.lef
 TILE_SLOW_LIB       ?= $(TILE_RESULTS)/lpm_tile_slow.lib
 TILE_TYPICAL_LIB    ?= $(TILE_RESULTS)/lpm_tile_typical.lib
 TILE_FAST_LIB       ?= $(TILE_RESULTS)/lpm_tile_fast.lib
+TILE_CLOCK          ?= $(TILE_RESULTS)/lpm_tile_slow_clock.txt
 
 TILE_ABSTRACT = $(TILE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/tile/abstract.tcl \
                   ABSTRACT_STAGE=$(TILE_ABSTRACT_STAGE) ABSTRACT_SDC=constraints/lpm_tile_abstract.sdc
 
-tile-abstract: $(TILE_LEF) $(TILE_SLOW_LIB) $(TILE_TYPICAL_LIB) $(TILE_FAST_LIB)
+tile-abstract: $(TILE_LEF) $(TILE_SLOW_LIB) $(TILE_TYPICAL_LIB) $(TILE_FAST_LIB) $(TILE_CLOCK)
 
 $(eval $(call stage_stamp,tile_abstract,$(TILE_RESULTS)/$(TILE_ABSTRACT_STAGE).odb $(TILE_SDC) \
                           flow/tile/abstract.tcl $(TILE_CONFIG), \
                           $(KIT_SETTINGS) TILE_ABSTRACT_STAGE))
 
-$(TILE_LEF) $(TILE_SLOW_LIB) $(TILE_TYPICAL_LIB) $(TILE_FAST_LIB) &: $(call stamp,tile_abstract)
+$(TILE_LEF) $(TILE_SLOW_LIB) $(TILE_TYPICAL_LIB) $(TILE_FAST_LIB) $(TILE_CLOCK) &: $(call stamp,tile_abstract)
 	$(TILE_ABSTRACT) CORNERS=slow RUN_LOG_NAME_STEM=abstract_slow \
-	  ABSTRACT_LIB=$(abspath $(TILE_SLOW_LIB)) ABSTRACT_LEF=$(abspath $(TILE_LEF))
+	  ABSTRACT_LIB=$(abspath $(TILE_SLOW_LIB)) ABSTRACT_LEF=$(abspath $(TILE_LEF)) \
+	  ABSTRACT_CLOCK=$(abspath $(TILE_CLOCK))
 	$(TILE_ABSTRACT) CORNERS=typical RUN_LOG_NAME_STEM=abstract_typical \
 	  ABSTRACT_LIB=$(abspath $(TILE_TYPICAL_LIB))
 	$(TILE_ABSTRACT) CORNERS=fast RUN_LOG_NAME_STEM=abstract_fast \

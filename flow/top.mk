@@ -136,13 +136,20 @@ $(TOP_RESULTS)/5_route.odb: $(call stamp,top_route)
 TOP_ECO_HOOK         := $(CURDIR)/flow/top/eco.tcl
 TOP_ECO_SLEW_MARGIN  := 20
 TOP_ECO_HOLD_MARGIN  := 0
+# Input paths within TOP_ECO_HOLD_TRIM_AIM ps of the setup aim lose hold
+# padding where hold at FF keeps TOP_ECO_HOLD_TRIM_GUARD ps beyond the hold
+# margin (flow/top/eco.tcl)
+TOP_ECO_HOLD_TRIM_AIM   := 10
+TOP_ECO_HOLD_TRIM_GUARD := 4
 # The repairs time the nets that they add or change on estimated wires
 # until these are routed at the end of the stage. Aimed at the derived
 # margin alone, the stage ended 1.3 ps short on routed wires, so setup
 # repair keeps 5 ps more.
 TOP_ECO_SETUP_MARGIN := 5
 TOP_ECO_DELAY_CELLS  := BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx12f_ASAP7_75t_R
-TOP_ECO_BALANCE_LIMIT := 8
+TOP_ECO_BALANCE_LIMIT := 2
+TOP_ECO_TRUNK_CELLS  := BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12_ASAP7_75t_R \
+                        BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R
 # The port registers' own clock buffer and its delay at SS with one clock
 # pin as its load (flow/top/eco.tcl)
 TOP_ECO_SKEW_CELL    := BUFx2_ASAP7_75t_R
@@ -152,30 +159,28 @@ TOP_ECO_SKEW_DELAY   := 15
 # path of the layout of commit 0a24e7b (+17.1 ps here, -0.87 ps there),
 # 13.6 ps of it on the clock trunk's row branch (flow/top/eco.tcl)
 TOP_ECO_TILE_MARGIN  := 18
-# What the balance step equalizes between the tiles' registers and the
-# top's: middle (of the two arrival ranges, release 1.0) or mean
-# (flow/top/clock_balance.tcl)
-TOP_ECO_BALANCE      ?= middle
-TOP_ECO_BALANCE_OFFSET ?= 0
 # Settings of the layout tool's own for this stage (tools/)
 export LAYOUT_ECO_TCL := $(CURDIR)/tools/eco_settings.tcl
-TOP_ECO_SETTINGS     := TOP_ECO_SLEW_MARGIN TOP_ECO_HOLD_MARGIN TOP_ECO_SETUP_MARGIN TOP_ECO_DELAY_CELLS \
-                        TOP_ECO_BALANCE_LIMIT TOP_ECO_SKEW_CELL TOP_ECO_SKEW_DELAY TOP_ECO_TILE_MARGIN \
-                        TOP_ECO_BALANCE TOP_ECO_BALANCE_OFFSET
+TOP_ECO_SETTINGS     := TOP_ECO_SLEW_MARGIN TOP_ECO_HOLD_MARGIN TOP_ECO_HOLD_TRIM_AIM TOP_ECO_HOLD_TRIM_GUARD \
+                        TOP_ECO_SETUP_MARGIN \
+                        TOP_ECO_DELAY_CELLS \
+                        TOP_ECO_BALANCE_LIMIT TOP_ECO_TRUNK_CELLS TOP_ECO_SKEW_CELL TOP_ECO_SKEW_DELAY \
+                        TOP_ECO_TILE_MARGIN
 
 top-eco: $(TOP_RESULTS)/6_1_fill.odb
 
 $(eval $(call stage_stamp,top_eco,$(TOP_RESULTS)/5_route.odb $(TOP_SDC) $(TOP_CONFIG) $(TOP_ROUTING) \
-                          flow/top/eco.tcl flow/top/clock_balance.tcl $(LAYOUT_ECO_TCL) $(TILE_VIEWS), \
+                          flow/top/eco.tcl flow/top/clock_balance.tcl $(LAYOUT_ECO_TCL) $(TILE_VIEWS) $(TILE_CLOCK), \
                           $(KIT_SETTINGS) $(TOP_ECO_SETTINGS)))
 
 $(TOP_RESULTS)/6_1_fill.odb: $(call stamp,top_eco)
 	$(TOP_FLOW) do-6_1_fill do-6_1_fill.sdc POST_DENSITY_FILL_TCL=$(TOP_ECO_HOOK) \
 	  TOP_ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) TOP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
+	  TOP_ECO_HOLD_TRIM_AIM=$(TOP_ECO_HOLD_TRIM_AIM) TOP_ECO_HOLD_TRIM_GUARD=$(TOP_ECO_HOLD_TRIM_GUARD) \
 	  TOP_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) TOP_ECO_DELAY_CELLS="$(TOP_ECO_DELAY_CELLS)" \
-	  TOP_ECO_BALANCE_LIMIT=$(TOP_ECO_BALANCE_LIMIT) TOP_ECO_SKEW_CELL=$(TOP_ECO_SKEW_CELL) \
-	  TOP_ECO_SKEW_DELAY=$(TOP_ECO_SKEW_DELAY) TOP_ECO_TILE_MARGIN=$(TOP_ECO_TILE_MARGIN) \
-	  TOP_ECO_BALANCE=$(TOP_ECO_BALANCE) TOP_ECO_BALANCE_OFFSET=$(TOP_ECO_BALANCE_OFFSET)
+	  TOP_ECO_BALANCE_LIMIT=$(TOP_ECO_BALANCE_LIMIT) TOP_ECO_TRUNK_CELLS="$(TOP_ECO_TRUNK_CELLS)" \
+	  TOP_ECO_SKEW_CELL=$(TOP_ECO_SKEW_CELL) TOP_ECO_SKEW_DELAY=$(TOP_ECO_SKEW_DELAY) \
+	  TOP_ECO_TILE_MARGIN=$(TOP_ECO_TILE_MARGIN) TILE_CLOCK=$(abspath $(TILE_CLOCK))
 
 # ---------------------------------------------------------------------------
 # Final database, parasitics and GDS

@@ -34,6 +34,40 @@ set_clock_latency -source 0 [all_clocks]
 write_timing_model -scene $corner $::env(ABSTRACT_LIB)
 
 # ---------------------------------------------------------------------------
+# Register clock arrivals
+# ---------------------------------------------------------------------------
+# The view gives the earliest and the latest register only. The top
+# balances the mean arrival at the tile's registers against its own, so the
+# mean's place between those two is written beside the view. Each arrival
+# is midway between early and late, as the flat clock check reads it.
+if {[info exists ::env(ABSTRACT_CLOCK)]} {
+    sta::worst_slack_cmd max
+    set registers [all_registers -rise_clock [get_clocks clk] -edge_triggered -clock_pins]
+    set sum 0.0
+    set earliest inf
+    set latest -inf
+    foreach pin $registers {
+        set early [get_property $pin arrival_min_rise]
+        set late [get_property $pin arrival_max_rise]
+        set sum [expr {$sum + ($early + $late) / 2.0}]
+        set earliest [expr {min($earliest, $early)}]
+        set latest [expr {max($latest, $late)}]
+    }
+    if {[llength $registers] == 0} {
+        error "abstract.tcl: clk reaches no register"
+    }
+    set mean [expr {$sum / [llength $registers]}]
+    set channel [open $::env(ABSTRACT_CLOCK) w]
+    puts $channel "# Tile register clock arrivals at the $corner corner, ps from the clk pin"
+    puts $channel [format "registers   %d" [llength $registers]]
+    puts $channel [format "earliest    %.2f" $earliest]
+    puts $channel [format "latest      %.2f" $latest]
+    puts $channel [format "mean        %.2f" $mean]
+    puts $channel [format "mean_offset %.2f" [expr {$mean - ($earliest + $latest) / 2.0}]]
+    close $channel
+}
+
+# ---------------------------------------------------------------------------
 # LEF
 # ---------------------------------------------------------------------------
 # Every layer that the tile uses is blocked over its whole outline

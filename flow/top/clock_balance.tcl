@@ -32,7 +32,7 @@ proc tile_insertion {slew} {
       set pattern [string map [list KIND $kind] \
         {timing_type\s*:\s*KIND_clock_tree_path\s*;[^\}]*\((\w+)\)\s*\{\s*values\("([^"]+)"}]
       if {![regexp $pattern $text -> template values]} {
-        error "post_cts.tcl: no ${kind}_clock_tree_path in $file"
+        error "clock_balance.tcl: no ${kind}_clock_tree_path in $file"
       }
       set values [split $values ,]
       set slews [list 0]
@@ -45,7 +45,7 @@ proc tile_insertion {slew} {
     }
     return $insertion
   }
-  error "post_cts.tcl: no timing view of lpm_tile in SLOW_LIB_FILES"
+  error "clock_balance.tcl: no timing view of lpm_tile in SLOW_LIB_FILES"
 }
 
 proc interpolate {points values at} {
@@ -63,51 +63,62 @@ proc interpolate {points values at} {
   }
 }
 
-# Register clock pins of the top, and the tiles' clock pins
+# Clock pins of the top's flops, as the flat clock check counts them, and
+# the tiles' clock pins
 proc balance_pins {} {
-  set registers [get_pins -of_objects [get_cells -filter "is_macro == false && is_memory == false" [all_registers -clock clk]] \
-    -filter "is_clock == true"]
+  set registers {}
+  foreach pin [all_registers -rise_clock [get_clocks clk] -edge_triggered -clock_pins] {
+    if {![get_property [$pin instance] is_macro]} {
+      lappend registers $pin
+    }
+  }
   set tiles [get_pins -of_objects [get_cells -filter "ref_name == lpm_tile" *] -filter "name == clk"]
   return [list $registers $tiles]
 }
 
-# Middle of the tiles' register range less the middle of the top's, at the
-# slow corner. The tiles' registers are clocked at the pin's arrival plus
-# the tile's own insertion.
+# Mean arrival at the tiles' registers less the mean at the top's, at the
+# slow corner, each arrival midway between early and late as the flat clock
+# check reads it. Flat, the port budgets count from the mean of every flop,
+# two thirds of them in the tiles, while sign-off times the top alone, so
+# equal means keep the reference where sign-off finds it. A tile's
+# registers are clocked at its pin's arrival plus its own insertion: the
+# middle of the view's earliest and latest register at the pin's slew,
+# moved by the mean's offset from that middle in the tile's layout
+# (TILE_CLOCK, written with the view).
 proc tile_gap {register_pins tile_pins} {
   set tile_slew 0.0
   foreach pin $tile_pins {
     set tile_slew [expr {max($tile_slew, [get_property $pin slew_max_rise])}]
   }
   lassign [tile_insertion $tile_slew] tile_early tile_late
-  lassign [arrival_range $register_pins] register_early register_late
-  lassign [arrival_range $tile_pins] pin_early pin_late
-  set tile_early_arrival [expr {$pin_early + $tile_early}]
-  set tile_late_arrival [expr {$pin_late + $tile_late}]
-  puts [format "Registers %.1f to %.1f ps, tile registers %.1f to %.1f ps" \
-    $register_early $register_late $tile_early_arrival $tile_late_arrival]
-  # TOP_ECO_BALANCE = mean: the tiles' registers, at the middle of their
-  # own insertion after the mean arrival at their clock pins, against the
-  # mean arrival of the top's registers. Flat, the port budgets count from
-  # the mean of every flop, two thirds of them in the tiles, so equal means
-  # keep that reference where sign-off, which times the tiles by their
-  # views, finds it. Otherwise the middles of the two ranges.
-  if {[info exists ::env(TOP_ECO_BALANCE)] && $::env(TOP_ECO_BALANCE) eq "mean"} {
-    set tile_mean [expr {[mean_arrival $tile_pins] + ($tile_early + $tile_late) / 2}]
-    set register_mean [mean_arrival $register_pins]
-    puts [format "Register mean %.1f ps, tile register mean %.1f ps" $register_mean $tile_mean]
-    set offset [expr {[info exists ::env(TOP_ECO_BALANCE_OFFSET)] ? $::env(TOP_ECO_BALANCE_OFFSET) : 0.0}]
-    return [expr {$tile_mean - $register_mean + $offset}]
-  }
-  return [expr {($tile_early_arrival + $tile_late_arrival - $register_early - $register_late) / 2}]
+  set tile_mean [expr {[mean_arrival $tile_pins] + ($tile_early + $tile_late) / 2 + [tile_mean_offset]}]
+  set register_mean [mean_arrival $register_pins]
+  puts [format "Register mean %.1f ps, tile register mean %.1f ps" $register_mean $tile_mean]
+  return [expr {$tile_mean - $register_mean}]
 }
 
+# Mean arrival over pins at the slow corner, midway between early and late
 proc mean_arrival {pins} {
+  set corner [lindex $::env(CORNERS) 0]
   set sum 0.0
   set count 0
   foreach pin $pins {
-    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    with_output_to_variable text [list report_arrival -scene $corner -digits 4 [get_full_name $pin]]
+    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+      error "clock_balance.tcl: no rising clk arrival at [get_full_name $pin]"
+    }
+    set sum [expr {$sum + ($early + $late) / 2.0}]
     incr count
   }
   return [expr {$sum / $count}]
+}
+
+proc tile_mean_offset {} {
+  set channel [open $::env(TILE_CLOCK)]
+  set text [read $channel]
+  close $channel
+  if {![regexp -line {^mean_offset\s+([-0-9.]+)} $text -> offset]} {
+    error "clock_balance.tcl: no mean_offset in $::env(TILE_CLOCK)"
+  }
+  return $offset
 }

@@ -19,7 +19,8 @@ proc cell_state {inst} {
 }
 
 # Trunk loads that a delay goes ahead of: the register tap when the tiles
-# are late, both row trees when they are early
+# are late, both row trees when they are early. The cells driving them may
+# change size as well.
 proc balance_loads {gap} {
   if {$gap > 0} {
     return {clk_trunk_tap/A}
@@ -173,39 +174,84 @@ puts "ECO: [llength $port_buffers] port buffers kept"
 remove_fillers
 global_route -start_incremental
 
-# Tiles against the register tree, on extracted wires. The tree step balances on estimated wires, and routed, the tiles'
-# registers came out up to 24 ps later than the top's at SS. Past a limit,
-# one delay goes ahead of the later side. Each trunk cell is tried on
-# estimated wires, which time the added buffer well, and the one whose
-# change leaves the smallest extracted gap is kept. The extracted wires are
-# read again afterwards; the new short nets are timed without wires until
-# they are routed below.
+# Tiles against the register tree, on extracted wires. The tree step
+# balances the middles of the two ranges on estimated wires, and the means
+# then came out 17 ps apart. A delay buffer ahead of the later side moves
+# it by 25 ps at least, so the trunk buffer that drives that side may also
+# change size, which moves it by a few ps either way. Each change is tried
+# on estimated wires, which time it well, the pair whose summed effects
+# leave the smallest gap is kept, and the extracted wires are read again.
+# The new short nets are timed without wires until they are routed below.
 source [file join [file dirname [info script]] clock_balance.tcl]
+
+proc resize_trunk {names cell} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set before {}
+  foreach name $names {
+    set inst [$block findInst $name]
+    lappend before [[$inst getMaster] getName]
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $inst swapMaster [$db findMaster $cell]
+    $inst setDoNotTouch $held
+  }
+  return $before
+}
 
 lassign [balance_pins] register_pins tile_pins
 set gap [tile_gap $register_pins $tile_pins]
 puts [format "ECO: tile registers %.1f ps after the top's" $gap]
 if {abs($gap) > $::env(TOP_ECO_BALANCE_LIMIT)} {
   set loads [balance_loads $gap]
+  set drivers [lsort -unique [lmap load $loads {file dirname $load}]]
   estimate_parasitics -placement
   set estimated [tile_gap $register_pins $tile_pins]
-  set best_cell ""
-  set best_gap $gap
+
+  set inserts [dict create "" 0.0]
   foreach cell $::env(TOP_ECO_DELAY_CELLS) {
     set trial [insert_delay $cell $loads]
     estimate_parasitics -placement
-    set trial_gap [expr {$gap + [tile_gap $register_pins $tile_pins] - $estimated}]
-    puts [format "ECO: %s ahead of %s would leave %.1f ps" $cell $loads $trial_gap]
+    dict set inserts $cell [expr {[tile_gap $register_pins $tile_pins] - $estimated}]
+    puts [format "ECO: %s ahead of %s moves the gap by %+.1f ps" $cell $loads [dict get $inserts $cell]]
     remove_delay $trial
-    if {abs($trial_gap) < abs($best_gap)} {
-      set best_cell $cell
-      set best_gap $trial_gap
+  }
+
+  set sizes [dict create "" 0.0]
+  foreach cell $::env(TOP_ECO_TRUNK_CELLS) {
+    set before [resize_trunk $drivers $cell]
+    estimate_parasitics -placement
+    dict set sizes $cell [expr {[tile_gap $register_pins $tile_pins] - $estimated}]
+    puts [format "ECO: %s as %s moves the gap by %+.1f ps" $drivers $cell [dict get $sizes $cell]]
+    foreach name $drivers master $before {
+      resize_trunk [list $name] $master
     }
   }
-  if {$best_cell ne ""} {
-    insert_delay $best_cell $loads
-    puts [format "ECO: %s ahead of %s, %.1f ps expected" $best_cell $loads $best_gap]
+
+  set best_gap $gap
+  set best_insert ""
+  set best_size ""
+  dict for {insert insert_move} $inserts {
+    dict for {size size_move} $sizes {
+      set trial_gap [expr {$gap + $insert_move + $size_move}]
+      if {abs($trial_gap) < abs($best_gap) - 0.05} {
+        set best_gap $trial_gap
+        set best_insert $insert
+        set best_size $size
+      }
+    }
   }
+  if {$best_insert ne ""} {
+    insert_delay $best_insert $loads
+    puts "ECO: $best_insert ahead of $loads"
+  }
+  if {$best_size ne ""} {
+    resize_trunk $drivers $best_size
+    puts "ECO: $drivers as $best_size"
+  }
+  estimate_parasitics -placement
+  puts [format "ECO: %.1f ps expected from the sum, %.1f ps on estimated wires together" \
+    $best_gap [expr {$gap + [tile_gap $register_pins $tile_pins] - $estimated}]]
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_$corner.spef
   }
@@ -236,24 +282,106 @@ if {[info exists ::env(LAYOUT_ECO_TCL)]} {
 }
 
 repair_design -slew_margin $::env(TOP_ECO_SLEW_MARGIN) -verbose
+
+# Hold padding behind the input pins. The tree step pads hold at FF with
+# its own margin, on estimated wires and a whole buffer at a time, so that
+# on extracted wires many row stream paths keep 20 ps of hold at FF while
+# they miss setup at SS, where each buffer costs two to three times its FF
+# delay. Where an input path keeps less than TOP_ECO_HOLD_TRIM_AIM above
+# the setup aim, a padding buffer on it goes, provided that every path
+# through the buffer keeps the hold margin at FF with the buffer's own
+# delay taken off and TOP_ECO_HOLD_TRIM_GUARD to spare, for up to three
+# passes. The hold repair below puts back what the extracted wires of the
+# rerouted nets still need.
+proc fast_delay {name} {
+  set delay inf
+  foreach edge {rise fall} {
+    set in [get_property [get_pins $name/A] arrival_min_$edge]
+    set out [get_property [get_pins $name/Y] arrival_min_$edge]
+    set delay [expr {min($delay, $out - $in)}]
+  }
+  return $delay
+}
+
+proc trim_hold_padding {setup_margin hold_margin} {
+  upvar port_buffers port_buffers
+  set hold_guard $::env(TOP_ECO_HOLD_TRIM_GUARD)
+  set trim_aim [expr {$setup_margin + $::env(TOP_ECO_HOLD_TRIM_AIM)}]
+  set trimmed {}
+  for {set pass 0} {$pass < 3} {incr pass} {
+    set padded {}
+    foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -group_path_count 5000 \
+        -endpoint_path_count 1 -slack_max $trim_aim] {
+      set names {}
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        set cell [get_cells -quiet -of_objects $pin]
+        if {$cell ne "" && [get_property $pin direction] eq "output" && [string match hold* [get_full_name $cell]]} {
+          lappend names [get_full_name $cell]
+        }
+      }
+      lappend padded $names
+    }
+
+    # One buffer at most a path in a pass; the paths are timed again after each
+    set count [llength $trimmed]
+    foreach names $padded {
+      foreach name $names {
+        if {[lsearch -exact $trimmed $name] >= 0 || [get_cells -quiet $name] eq ""} {
+          continue
+        }
+        # A padding buffer on the pin's own net goes only where a single
+        # buffer follows it, which then stays as the port buffer
+        set port_index [lsearch -exact $port_buffers $name]
+        set loads [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins $name/Y]] \
+          -filter "direction == input"]]
+        if {$port_index >= 0 && ([llength $loads] != 1
+            || [llength [get_pins -of_objects $loads -filter "direction == input"]] != 1)} {
+          continue
+        }
+        set held [find_timing_paths -through [get_pins $name/Y] -path_delay min]
+        if {$held eq ""} {
+          continue
+        }
+        set hold_slack [get_property [lindex $held 0] slack]
+        if {$hold_slack - [fast_delay $name] >= $hold_margin + $hold_guard} {
+          if {$port_index >= 0} {
+            unset_dont_touch [get_cells $name]
+            set port_buffers [lreplace $port_buffers $port_index $port_index [get_full_name $loads]]
+            set_dont_touch $loads
+          }
+          remove_buffers $name
+          lappend trimmed $name
+          break
+        }
+      }
+    }
+    if {[llength $trimmed] == $count} {
+      break
+    }
+  }
+  puts "ECO: [llength $trimmed] hold buffers taken off input paths near the setup aim"
+}
+
+trim_hold_padding $setup_margin $hold_margin
+
 repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
 
-# Registers behind the ports. Where an input's path still misses setup,
-# the register's clock comes on a short branch of its own through one
-# buffer, so that it captures later. That is taken only where every path
-# that the register launches keeps twice the buffer's delay and its hold
-# keeps the buffer's delay as well.
+# A register whose setup still misses takes its clock on a short branch of
+# its own through one buffer, so that it captures later. That is taken
+# only where every path that the register launches keeps twice the
+# buffer's delay and its hold keeps the buffer's delay as well. Returns the
+# buffer's name, or nothing.
 set skew_cell $::env(TOP_ECO_SKEW_CELL)
 set skew_delay $::env(TOP_ECO_SKEW_DELAY)
 set delayed {}
-foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -group_path_count 500 \
-    -endpoint_path_count 1 -slack_max 0] {
-  set endpoint [get_property $path endpoint]
-  set register [get_cells -of_objects $endpoint]
+proc delay_capture {path name_stem} {
+  upvar delayed delayed skew_cell skew_cell skew_delay skew_delay hold_margin hold_margin
+  set register [get_cells -of_objects [get_property $path endpoint]]
   set name [get_full_name $register]
   if {[lsearch -exact $delayed $name] >= 0 || [get_property $register is_macro] || ![get_property $register is_sequential]} {
-    continue
+    return ""
   }
   set launched [find_timing_paths -from $register -path_delay max]
   set held [find_timing_paths -to $register -path_delay min]
@@ -261,18 +389,28 @@ foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -g
   set hold_slack [expr {$held eq "" ? inf : [get_property [lindex $held 0] slack]}]
   if {$launch_slack < 2 * $skew_delay || $hold_slack < $skew_delay + $hold_margin} {
     puts [format "ECO: %s left as it is (launch %.1f ps, hold %.1f ps)" $name $launch_slack $hold_slack]
-    continue
+    return ""
   }
   set clock_pin [get_pins -of_objects $register -filter "is_clock == true"]
   set box [[[ord::get_db_block] findInst $name] getBBox]
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set buffer [insert_buffer -buffer_cell $skew_cell -load_pins $clock_pin \
     -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
-    -buffer_name clk_port_skew -net_name clk_port_skew]
+    -buffer_name $name_stem -net_name $name_stem]
   set_dont_touch $buffer
   lappend delayed $name
-  puts [format "ECO: %s clocked through %s (setup %.1f ps, launch %.1f ps, hold %.1f ps)" \
-    $name [get_full_name $buffer] [get_property $path slack] $launch_slack $hold_slack]
+  puts [format "ECO: %s clocked through %s (setup %.1f ps from %s, launch %.1f ps, hold %.1f ps)" \
+    $name [get_full_name $buffer] [get_property $path slack] [get_full_name [get_property $path startpoint]] \
+    $launch_slack $hold_slack]
+  return [get_full_name $buffer]
+}
+
+# Registers behind the ports, where an input's path keeps less setup than
+# the aim. The hold that those paths need at FF sets their length, so the
+# repairs above leave many of them just above zero.
+foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -group_path_count 500 \
+    -endpoint_path_count 1 -slack_max $setup_margin] {
+  delay_capture $path clk_port_skew
 }
 
 # Registers behind the tiles' outputs. The sign-off command's delay
@@ -280,97 +418,90 @@ foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -g
 # session does, so that a path from a tile's output to a register of the
 # top loses up to TOP_ECO_TILE_MARGIN ps there that it keeps here. Where
 # such a path keeps less than that margin above the setup aim, the
-# register's clock comes through a buffer of its own in the same way and
-# under the same two conditions as at the ports.
+# register's clock comes through a buffer of its own in the same way.
 set tile_outputs [get_pins -of_objects [get_cells -filter "ref_name == lpm_tile" *] -filter "direction == output"]
 set tile_aim [expr {$::env(TOP_ECO_TILE_MARGIN) + $setup_margin}]
 foreach path [find_timing_paths -through $tile_outputs -path_delay max -group_path_count 500 \
     -endpoint_path_count 1 -slack_max $tile_aim] {
-  set endpoint [get_property $path endpoint]
-  set register [get_cells -of_objects $endpoint]
-  set name [get_full_name $register]
-  if {[lsearch -exact $delayed $name] >= 0 || [get_property $register is_macro] || ![get_property $register is_sequential]} {
-    continue
-  }
-  set launched [find_timing_paths -from $register -path_delay max]
-  set held [find_timing_paths -to $register -path_delay min]
-  set launch_slack [expr {$launched eq "" ? inf : [get_property [lindex $launched 0] slack]}]
-  set hold_slack [expr {$held eq "" ? inf : [get_property [lindex $held 0] slack]}]
-  if {$launch_slack < 2 * $skew_delay || $hold_slack < $skew_delay + $hold_margin} {
-    puts [format "ECO: %s left as it is (launch %.1f ps, hold %.1f ps)" $name $launch_slack $hold_slack]
-    continue
-  }
-  set clock_pin [get_pins -of_objects $register -filter "is_clock == true"]
-  set box [[[ord::get_db_block] findInst $name] getBBox]
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set buffer [insert_buffer -buffer_cell $skew_cell -load_pins $clock_pin \
-    -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
-    -buffer_name clk_tile_skew -net_name clk_tile_skew]
-  set_dont_touch $buffer
-  lappend delayed $name
-  puts [format "ECO: %s clocked through %s (setup %.1f ps from %s, launch %.1f ps, hold %.1f ps)" \
-    $name [get_full_name $buffer] [get_property $path slack] [get_full_name [get_property $path startpoint]] \
-    $launch_slack $hold_slack]
+  delay_capture $path clk_tile_skew
 }
 
 if {[llength $delayed] > 0} {
   repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
 }
 
-# Only new and changed cells move in legalization
-set kept {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [cell_state $inst]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend kept $inst
-  }
-}
-detailed_placement
-foreach inst $kept {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
 # ---------------------------------------------------------------------------
-# Reroute
+# Legalize and reroute
 # ---------------------------------------------------------------------------
-set moved [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne [cell_state $inst]} {
-    dict set moved $name 1
+# Only new and changed cells move in legalization, and only the nets whose
+# pins changed or moved, with those the router left with violations, are
+# routed again.
+proc reroute_changes {cells_before pins_before violation_nets} {
+  set block [ord::get_db_block]
+  set kept {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [cell_state $inst]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend kept $inst
+    }
   }
-}
+  detailed_placement
+  foreach inst $kept {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
 
-set rerouted 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {SIGNAL CLOCK}} {
-    continue
+  set moved [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne [cell_state $inst]} {
+      dict set moved $name 1
+    }
   }
-  set name [$net getName]
-  set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]}]
-  if {!$changed} {
-    foreach iterm [$net getITerms] {
-      if {[dict exists $moved [[$iterm getInst] getName]]} {
-        set changed 1
-        break
+  set rerouted 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    set name [$net getName]
+    set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]}]
+    if {!$changed} {
+      foreach iterm [$net getITerms] {
+        if {[dict exists $moved [[$iterm getInst] getName]]} {
+          set changed 1
+          break
+        }
       }
     }
-  }
-  if {$changed || [lsearch -exact $violation_nets $name] >= 0} {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+    if {$changed || [lsearch -exact $violation_nets $name] >= 0} {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      incr rerouted
     }
-    incr rerouted
   }
+  puts "ECO: [dict size $moved] cells new or changed, $rerouted nets to route again"
+
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 20 -verbose 1
 }
-puts "ECO: [dict size $moved] cells new or changed, $rerouted nets to route again"
 
-global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 20 -verbose 1
+proc routed_state {} {
+  set state [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set state cells [$inst getName] [cell_state $inst]
+  }
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK}} {
+      dict set state pins [$net getName] [net_pins $net]
+    }
+  }
+  return $state
+}
 
+reroute_changes $cells_before $pins_before $violation_nets
 unset_dont_touch [get_cells $port_buffers]
 filler_placement $fillers
 global_connect
@@ -382,5 +513,64 @@ read_wires
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 report_state
+
+# ---------------------------------------------------------------------------
+# Further rounds on routed wires
+# ---------------------------------------------------------------------------
+# The repairs time the cells and nets that they change on estimated wires,
+# and routing them can lose more than the setup aim keeps: 1.3 ps on the
+# layout of commit 0a24e7b, 8.9 ps on another. Each further round reads
+# the routed result. The first one runs where setup is under the aim or
+# hold misses, and gives each register behind a port that is still under
+# the aim its own clock buffer. Every round repairs setup where it misses,
+# with the aim raised by what routing lost below zero, gives a register
+# that still misses its own clock buffer, repairs hold, and routes the
+# changes. Rounds end once setup and hold meet, after three at most.
+for {set round 1} {$round <= 3} {incr round} {
+  set setup_routed [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set hold_routed [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  puts [format "ECO: routed setup %.1f ps, hold %.1f ps" $setup_routed $hold_routed]
+  set setup_floor [expr {$round == 1 ? $setup_margin : 0.0}]
+  if {$setup_routed >= $setup_floor && $hold_routed >= 0} {
+    break
+  }
+  set state [routed_state]
+  remove_fillers
+  global_route -start_incremental
+  set_dont_touch [get_cells $port_buffers]
+
+  set missed {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
+    lappend missed [get_full_name [get_property $path endpoint]]
+  }
+  set round_margin [expr {$setup_margin + max(0.0, -$setup_routed)}]
+  puts [format "ECO: round %d on routed wires, %d endpoints missing setup, aim %.1f ps" \
+    [expr {$round + 1}] [llength $missed] $round_margin]
+  if {[llength $missed] > 0} {
+    repair_timing -setup -setup_margin $round_margin -skip_buffer_removal -verbose
+  }
+  foreach endpoint $missed {
+    set path [lindex [find_timing_paths -to [get_pins $endpoint] -path_delay max] 0]
+    if {$path ne "" && [get_property $path slack] < $round_margin} {
+      delay_capture $path clk_late_skew
+    }
+  }
+  if {$round == 1} {
+    foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -group_path_count 500 \
+        -endpoint_path_count 1 -slack_max $setup_margin] {
+      delay_capture $path clk_port_skew
+    }
+  }
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
+
+  reroute_changes [dict get $state cells] [dict get $state pins] {}
+  unset_dont_touch [get_cells $port_buffers]
+  filler_placement $fillers
+  global_connect
+  read_wires
+  read_sdc $::env(TOP_SDC)
+  set_propagated_clock [all_clocks]
+  report_state
+}
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
