@@ -62,15 +62,18 @@ clean:
 # Every level to GDS, with the final DEF that the sign-off configurations
 # read, the whole sign-off of the tile and then of the top,
 # whose levels check reads the tile's run, and the project's own checks.
-# Every step runs, and the target fails if any of them failed.
+# Every step runs, and the target fails if any of them failed. The own
+# checks run side by side, each with its own logs under build/. A flat
+# timing session holds about 5 GB, so four jobs stay well inside 48 GB.
 OWN_CHECKS := chains-check tile-scan-shift top-scan-shift xcheck vt-check util-check \
               flat-timing clock-check virus-ratio ir-tiles
+CHECK_JOBS ?= 4
 
 signoff: tile-final tile-gds tile-abstract tile-netlist top-final top-gds top-netlist
 	status=0; \
 	signoff run signoff/lpm_tile.toml --record || status=1; \
 	signoff run signoff/lpm_top.toml -j 8 --record || status=1; \
-	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || { echo "FAIL $$check"; status=1; }; done; \
+	$(MAKE) --no-print-directory -k -j $(CHECK_JOBS) --output-sync=target $(OWN_CHECKS) || status=1; \
 	exit $$status
 
 # ---------------------------------------------------------------------------

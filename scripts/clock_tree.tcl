@@ -95,8 +95,9 @@ proc tile_entry {tile} {
 }
 
 set every {}
+set tile_times {}
 puts $report "Flops by group"
-puts $report [format "%-10s %7s %10s %10s %10s %10s %10s" group flops earliest latest skew "late max" "tile share"]
+puts $report [format "%-10s %7s %10s %10s %10s %10s %10s %10s" group flops earliest latest mean skew "late max" "tile share"]
 foreach group [lsort -dictionary [dict keys $groups]] {
     set times [lsort -real -index 0 [dict get $groups $group]]
     set first [lindex $times 0]
@@ -106,8 +107,12 @@ foreach group [lsort -dictionary [dict keys $groups]] {
     if {$group ne "top" && [set entry [tile_entry $group]] ne ""} {
         set share [format %.1f [expr {[lindex $last 0] - $entry}]]
     }
-    puts $report [format "%-10s %7d %10.1f %10.1f %10.1f %10.1f %10s" $group [llength $times] \
-        [lindex $first 0] [lindex $last 0] [expr {[lindex $last 0] - [lindex $first 0]}] $late $share]
+    set group_mean [expr {[tcl::mathop::+ {*}[lmap time $times {lindex $time 0}]] / [llength $times]}]
+    puts $report [format "%-10s %7d %10.1f %10.1f %10.1f %10.1f %10.1f %10s" $group [llength $times] \
+        [lindex $first 0] [lindex $last 0] $group_mean [expr {[lindex $last 0] - [lindex $first 0]}] $late $share]
+    if {$group ne "top"} {
+        lappend tile_times {*}$times
+    }
     lappend every {*}$times
 }
 set every [lsort -real -index 0 $every]
@@ -115,8 +120,17 @@ set first [lindex $every 0]
 set last  [lindex $every end]
 set skew  [expr {[lindex $last 0] - [lindex $first 0]}]
 set mean  [expr {[tcl::mathop::+ {*}[lmap time $every {lindex $time 0}]] / [llength $every]}]
-puts $report [format "%-10s %7d %10.1f %10.1f %10.1f" all [llength $every] [lindex $first 0] [lindex $last 0] $skew]
+puts $report [format "%-10s %7d %10.1f %10.1f %10.1f %10.1f" all [llength $every] [lindex $first 0] [lindex $last 0] $mean $skew]
 puts $report [format "Mean arrival %.1f ps. Earliest %s, latest %s" $mean [lindex $first 2] [lindex $last 2]]
+
+# The port budgets count from the mean of every flop, which sign-off, timing
+# the top alone, takes over the top's flops only
+if {[dict exists $groups top] && [llength $tile_times]} {
+    set top_mean  [expr {[tcl::mathop::+ {*}[lmap time [dict get $groups top] {lindex $time 0}]] / [llength [dict get $groups top]]}]
+    set tile_mean [expr {[tcl::mathop::+ {*}[lmap time $tile_times {lindex $time 0}]] / [llength $tile_times]}]
+    puts $report [format "Mean arrival of the tiles' flops %.1f ps, of the top's %.1f ps, tiles %+.1f ps" \
+        $tile_mean $top_mean [expr {$tile_mean - $top_mean}]]
+}
 puts $report ""
 
 puts $report "SRAM clock pins"
