@@ -728,6 +728,21 @@ block balances with its neighbours on the fabric clock.
      - 50 ps
      -
 
+The port budgets count from the mean clock arrival of the flops. Sign-off
+times the top with the tiles as timing views, so it takes the mean over
+the top's flops, while flat timing takes it over every flop, two thirds of
+them in the tiles. The two references agree when the mean arrival at the
+tiles' flops equals the mean at the top's. The repair stage on the routed
+top measures both means at SS, each arrival midway between its early and
+late value as the flat clock check takes it. A tile's mean is the arrival
+at its clock pin plus the middle of the view's earliest and latest
+register at that pin's slew, moved by the offset of the tile's mean from
+that middle, which the tile's abstract step measures on the tile's own
+layout and writes beside the view (-0.44 ps on the tile of this release).
+The stage then delays the earlier side ahead of the trunk, by a buffer,
+by resizing the trunk buffer that drives that side, or by both, whichever
+leaves the smallest difference.
+
 9. Power Grid and IR Drop
 =========================
 
@@ -1036,6 +1051,46 @@ count from the mean clock arrival at the port registers.
      - 8 logic levels to the segment switch, its fan-out to the state and
        position registers, 2 multiplexer levels
      - 680 ps less setup
+
+The on-chip variation of 5% takes its toll twice on the port budgets,
+because a budget counts from a register's clock arrival that shares no
+clock path with the port register. At SS the reference's late arrival
+and the port register's early one, about 500 ps each, put the capture
+about 50 ps earlier, and at FF the same two put it about 28 ps later for
+hold against the minimum input delay of 0. A row stream path therefore
+needs at least about 45 ps at FF and may take at most about 220 ps at SS. Its gates are
+cell delay, which is 2.5 to 3 times longer at SS than at FF, so the hold
+padding at FF is what sets the path's length at SS. The entry registers
+stand beside their pins, and the repair stage takes off hold buffers that
+leave more hold at FF than the margin needs.
+
+The repair stage keeps these margins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Margin
+     - Value
+     - Derivation
+   * - Setup aim of the repairs
+     - 5 ps
+     - The repairs time the cells and nets they change on estimated wires.
+       Routed, the stage lost 1.3 ps against that aim on one layout and
+       8.9 ps on another, so it reads every routed result and repairs
+       again, with the aim raised by what routing lost below zero, until
+       setup and hold meet, three more rounds at most. Registers behind
+       the ports that stay under the aim take a clock buffer of their own.
+   * - Paths out of a tile
+     - 18 ps
+     - The sign-off command's delay calculation read the worst path out
+       of a tile 18.0 ps slower than the flow's, 13.6 ps of it on the
+       clock trunk's row branch (layout of commit 0a24e7b). The trunk is
+       placed by the floorplan's own script, so its share holds from one
+       layout to the next.
+   * - Tile against top means
+     - 2 ps
+     - Below this difference the stage leaves the trunk alone
 
 11.7 Scan
 ---------
