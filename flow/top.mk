@@ -136,10 +136,10 @@ $(TOP_RESULTS)/5_route.odb: $(call stamp,top_route)
 TOP_ECO_HOOK         := $(CURDIR)/flow/top/eco.tcl
 TOP_ECO_SLEW_MARGIN  := 20
 TOP_ECO_HOLD_MARGIN  := 0
-# Input paths within TOP_ECO_HOLD_TRIM_AIM ps of the setup aim lose hold
+# Input paths within TOP_ECO_PORT_WINDOW ps of the setup aim lose hold
 # padding where hold at FF keeps TOP_ECO_HOLD_TRIM_GUARD ps beyond the hold
 # margin (flow/top/eco.tcl)
-TOP_ECO_HOLD_TRIM_AIM   := 10
+TOP_ECO_PORT_WINDOW   := 10
 TOP_ECO_HOLD_TRIM_GUARD := 4
 # The repairs time the nets that they add or change on estimated wires
 # until these are routed at the end of the stage. Aimed at the derived
@@ -161,7 +161,7 @@ TOP_ECO_SKEW_DELAY   := 15
 TOP_ECO_TILE_MARGIN  := 18
 # Settings of the layout tool's own for this stage (tools/)
 export LAYOUT_ECO_TCL := $(CURDIR)/tools/eco_settings.tcl
-TOP_ECO_SETTINGS     := TOP_ECO_SLEW_MARGIN TOP_ECO_HOLD_MARGIN TOP_ECO_HOLD_TRIM_AIM TOP_ECO_HOLD_TRIM_GUARD \
+TOP_ECO_SETTINGS     := TOP_ECO_SLEW_MARGIN TOP_ECO_HOLD_MARGIN TOP_ECO_PORT_WINDOW TOP_ECO_HOLD_TRIM_GUARD \
                         TOP_ECO_SETUP_MARGIN \
                         TOP_ECO_DELAY_CELLS \
                         TOP_ECO_BALANCE_LIMIT TOP_ECO_TRUNK_CELLS TOP_ECO_SKEW_CELL TOP_ECO_SKEW_DELAY \
@@ -176,7 +176,7 @@ $(eval $(call stage_stamp,top_eco,$(TOP_RESULTS)/5_route.odb $(TOP_SDC) $(TOP_CO
 $(TOP_RESULTS)/6_1_fill.odb: $(call stamp,top_eco)
 	$(TOP_FLOW) do-6_1_fill do-6_1_fill.sdc POST_DENSITY_FILL_TCL=$(TOP_ECO_HOOK) \
 	  TOP_ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) TOP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
-	  TOP_ECO_HOLD_TRIM_AIM=$(TOP_ECO_HOLD_TRIM_AIM) TOP_ECO_HOLD_TRIM_GUARD=$(TOP_ECO_HOLD_TRIM_GUARD) \
+	  TOP_ECO_PORT_WINDOW=$(TOP_ECO_PORT_WINDOW) TOP_ECO_HOLD_TRIM_GUARD=$(TOP_ECO_HOLD_TRIM_GUARD) \
 	  TOP_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) TOP_ECO_DELAY_CELLS="$(TOP_ECO_DELAY_CELLS)" \
 	  TOP_ECO_BALANCE_LIMIT=$(TOP_ECO_BALANCE_LIMIT) TOP_ECO_TRUNK_CELLS="$(TOP_ECO_TRUNK_CELLS)" \
 	  TOP_ECO_SKEW_CELL=$(TOP_ECO_SKEW_CELL) TOP_ECO_SKEW_DELAY=$(TOP_ECO_SKEW_DELAY) \

@@ -287,7 +287,7 @@ repair_design -slew_margin $::env(TOP_ECO_SLEW_MARGIN) -verbose
 # its own margin, on estimated wires and a whole buffer at a time, so that
 # on extracted wires many row stream paths keep 20 ps of hold at FF while
 # they miss setup at SS, where each buffer costs two to three times its FF
-# delay. Where an input path keeps less than TOP_ECO_HOLD_TRIM_AIM above
+# delay. Where an input path keeps less than TOP_ECO_PORT_WINDOW above
 # the setup aim, a padding buffer on it goes, provided that every path
 # through the buffer keeps the hold margin at FF with the buffer's own
 # delay taken off and TOP_ECO_HOLD_TRIM_GUARD to spare, for up to three
@@ -306,7 +306,7 @@ proc fast_delay {name} {
 proc trim_hold_padding {setup_margin hold_margin} {
   upvar port_buffers port_buffers
   set hold_guard $::env(TOP_ECO_HOLD_TRIM_GUARD)
-  set trim_aim [expr {$setup_margin + $::env(TOP_ECO_HOLD_TRIM_AIM)}]
+  set trim_aim [expr {$setup_margin + $::env(TOP_ECO_PORT_WINDOW)}]
   set trimmed {}
   for {set pass 0} {$pass < 3} {incr pass} {
     set padded {}
@@ -378,7 +378,10 @@ set skew_delay $::env(TOP_ECO_SKEW_DELAY)
 set delayed {}
 proc delay_capture {path name_stem} {
   upvar delayed delayed skew_cell skew_cell skew_delay skew_delay hold_margin hold_margin
-  set register [get_cells -of_objects [get_property $path endpoint]]
+  set register [get_cells -quiet -of_objects [get_property $path endpoint]]
+  if {$register eq ""} {
+    return ""
+  }
   set name [get_full_name $register]
   if {[lsearch -exact $delayed $name] >= 0 || [get_property $register is_macro] || ![get_property $register is_sequential]} {
     return ""
@@ -522,15 +525,16 @@ report_state
 # layout of commit 0a24e7b, 8.9 ps on another. Each further round reads
 # the routed result. The first one runs where setup is under the aim or
 # hold misses, and gives each register behind a port that is still under
-# the aim its own clock buffer. Every round repairs setup where it misses,
-# with the aim raised by what routing lost below zero, gives a register
-# that still misses its own clock buffer, repairs hold, and routes the
-# changes. Rounds end once setup and hold meet, after three at most.
-for {set round 1} {$round <= 3} {incr round} {
+# the aim its own clock buffer; the later ones run while setup keeps less
+# than half the aim, so that flat timing keeps a few ps, or hold misses.
+# Every round repairs setup with the aim raised by what routing lost below
+# zero, gives a register that missed and stays under that aim its own
+# clock buffer, repairs hold, and routes the changes. Four rounds at most.
+for {set round 1} {$round <= 4} {incr round} {
   set setup_routed [sta::time_sta_ui [sta::worst_slack_cmd max]]
   set hold_routed [sta::time_sta_ui [sta::worst_slack_cmd min]]
   puts [format "ECO: routed setup %.1f ps, hold %.1f ps" $setup_routed $hold_routed]
-  set setup_floor [expr {$round == 1 ? $setup_margin : 0.0}]
+  set setup_floor [expr {$round == 1 ? $setup_margin : $setup_margin / 2}]
   if {$setup_routed >= $setup_floor && $hold_routed >= 0} {
     break
   }
@@ -539,18 +543,24 @@ for {set round 1} {$round <= 3} {incr round} {
   global_route -start_incremental
   set_dont_touch [get_cells $port_buffers]
 
+  set under [llength [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+    -slack_max $setup_floor]]
   set missed {}
   foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
     lappend missed [get_full_name [get_property $path endpoint]]
   }
   set round_margin [expr {$setup_margin + max(0.0, -$setup_routed)}]
-  puts [format "ECO: round %d on routed wires, %d endpoints missing setup, aim %.1f ps" \
-    [expr {$round + 1}] [llength $missed] $round_margin]
-  if {[llength $missed] > 0} {
+  puts [format "ECO: round %d on routed wires, %d endpoints under %.1f ps, %d missing setup, aim %.1f ps" \
+    [expr {$round + 1}] $under $setup_floor [llength $missed] $round_margin]
+  if {$under > 0} {
     repair_timing -setup -setup_margin $round_margin -skip_buffer_removal -verbose
   }
   foreach endpoint $missed {
-    set path [lindex [find_timing_paths -to [get_pins $endpoint] -path_delay max] 0]
+    set pins [get_pins -quiet $endpoint]
+    if {$pins eq ""} {
+      continue
+    }
+    set path [lindex [find_timing_paths -to $pins -path_delay max] 0]
     if {$path ne "" && [get_property $path slack] < $round_margin} {
       delay_capture $path clk_late_skew
     }
