@@ -135,7 +135,11 @@ $(TOP_RESULTS)/5_route.odb: $(call stamp,top_route)
 # between this session and sign-off to both (flow/top/eco.tcl).
 TOP_ECO_HOOK         := $(CURDIR)/flow/top/eco.tcl
 TOP_ECO_SLEW_MARGIN  := 20
-TOP_ECO_HOLD_MARGIN  := 0
+# Hold that the stage keeps at FF beyond the budget register's offset: the
+# sign-off command read the top's hold 3.0 ps below the flow's final report
+# on release 1.0 (+3.26 against +6.3 ps) and 0.6 ps below it on the layout
+# of commit f2eb56f (-0.4 against +0.2 ps, on a row stream path)
+TOP_ECO_HOLD_MARGIN  := 3
 # Input paths within TOP_ECO_PORT_WINDOW ps of the setup aim lose hold
 # padding where hold at FF keeps TOP_ECO_HOLD_TRIM_GUARD ps beyond the hold
 # margin (flow/top/eco.tcl)

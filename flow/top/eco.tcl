@@ -526,7 +526,8 @@ report_state
 # the routed result. The first one runs where setup is under the aim or
 # hold misses, and gives each register behind a port that is still under
 # the aim its own clock buffer; the later ones run while setup keeps less
-# than half the aim, so that flat timing keeps a few ps, or hold misses.
+# than half the aim, so that flat timing keeps a few ps, or hold keeps
+# less than its margin.
 # Every round repairs setup with the aim raised by what routing lost below
 # zero, gives a register that missed and stays under that aim its own
 # clock buffer, repairs hold, and routes the changes. Four rounds at most.
@@ -535,7 +536,7 @@ for {set round 1} {$round <= 4} {incr round} {
   set hold_routed [sta::time_sta_ui [sta::worst_slack_cmd min]]
   puts [format "ECO: routed setup %.1f ps, hold %.1f ps" $setup_routed $hold_routed]
   set setup_floor [expr {$round == 1 ? $setup_margin : $setup_margin / 2}]
-  if {$setup_routed >= $setup_floor && $hold_routed >= 0} {
+  if {$setup_routed >= $setup_floor && $hold_routed >= $hold_margin} {
     break
   }
   set state [routed_state]
@@ -549,6 +550,29 @@ for {set round 1} {$round <= 4} {incr round} {
   foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
     lappend missed [get_full_name [get_property $path endpoint]]
   }
+  # A register's own clock buffer goes again where routed hold at FF
+  # keeps less than the margin, since hold repair cannot pad a path that
+  # setup also binds
+  set undone {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 \
+      -slack_max $hold_margin] {
+    set register [get_cells -quiet -of_objects [get_property $path endpoint]]
+    if {$register eq ""} {
+      continue
+    }
+    set clock_pin [get_pins -of_objects $register -filter "is_clock == true"]
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $clock_pin] -filter "direction == output"] {
+      set buffer [get_full_name [get_cells -of_objects $driver]]
+      if {[regexp {^clk_(port|tile|late)_skew} $buffer] && [lsearch -exact $undone $buffer] < 0} {
+        lappend undone $buffer
+      }
+    }
+  }
+  if {[llength $undone] > 0} {
+    remove_delay $undone
+    puts "ECO: [llength $undone] own clock buffers taken out again for hold"
+  }
+
   set round_margin [expr {$setup_margin + max(0.0, -$setup_routed)}]
   puts [format "ECO: round %d on routed wires, %d endpoints under %.1f ps, %d missing setup, aim %.1f ps" \
     [expr {$round + 1}] $under $setup_floor [llength $missed] $round_margin]
