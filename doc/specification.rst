@@ -1081,6 +1081,12 @@ The repair stage keeps these margins.
        again, with the aim raised by what routing lost below zero, until
        setup and hold meet, three more rounds at most. Registers behind
        the ports that stay under the aim take a clock buffer of their own.
+   * - Hold at FF
+     - 3 ps
+     - The sign-off command read the top's hold 3.0 ps below the flow's
+       final report on release 1.0 and 0.6 ps below it on a later layout.
+       Where routed hold stays under the margin on a register that has
+       its own clock buffer, the stage takes the buffer out again.
    * - Paths out of a tile
      - 18 ps
      - The sign-off command's delay calculation read the worst path out
