@@ -397,9 +397,16 @@ proc delay_capture {path name_stem} {
   set clock_pin [get_pins -of_objects $register -filter "is_clock == true"]
   set box [[[ord::get_db_block] findInst $name] getBBox]
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  # A clock buffer taken out again leaves its leaf net held
+  set leaf [get_nets -of_objects $clock_pin]
+  set leaf_held [[[ord::get_db_block] findNet [get_full_name $leaf]] isDoNotTouch]
+  unset_dont_touch $leaf
   set buffer [insert_buffer -buffer_cell $skew_cell -load_pins $clock_pin \
     -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
     -buffer_name $name_stem -net_name $name_stem]
+  if {$leaf_held} {
+    set_dont_touch $leaf
+  }
   set_dont_touch $buffer
   lappend delayed $name
   puts [format "ECO: %s clocked through %s (setup %.1f ps from %s, launch %.1f ps, hold %.1f ps)" \
