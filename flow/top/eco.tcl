@@ -373,6 +373,13 @@ repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbo
 # only where every path that the register launches keeps twice the
 # buffer's delay and its hold keeps the buffer's delay as well. Returns the
 # buffer's name, or nothing.
+# Inputs with a port budget on clk, the test and scan pins aside
+set ::data_inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {![regexp {^(scan_|test_mode|tap_|rst_n)} [get_full_name $port]]} {
+    lappend ::data_inputs $port
+  }
+}
 set skew_cell $::env(TOP_ECO_SKEW_CELL)
 set skew_delay $::env(TOP_ECO_SKEW_DELAY)
 set delayed {}
@@ -384,6 +391,15 @@ proc delay_capture {path name_stem} {
   }
   set name [get_full_name $register]
   if {[lsearch -exact $delayed $name] >= 0 || [get_property $register is_macro] || ![get_property $register is_sequential]} {
+    return ""
+  }
+  # Registers behind input ports keep the tree's clock: sign-off holds
+  # their arrivals within the port skew limit of the mean, and those at the
+  # west pins already stand near it
+  set data_pin [get_pins -quiet -of_objects $register -filter "name == D"]
+  if {$data_pin ne "" && [catch {find_timing_paths -from $::data_inputs -to $data_pin -path_delay max} from_ports] == 0
+      && $from_ports ne ""} {
+    puts "ECO: $name left as it is (behind an input port)"
     return ""
   }
   set launched [find_timing_paths -from $register -path_delay max]
@@ -413,14 +429,6 @@ proc delay_capture {path name_stem} {
     $name [get_full_name $buffer] [get_property $path slack] [get_full_name [get_property $path startpoint]] \
     $launch_slack $hold_slack]
   return [get_full_name $buffer]
-}
-
-# Registers behind the ports, where an input's path keeps less setup than
-# the aim. The hold that those paths need at FF sets their length, so the
-# repairs above leave many of them just above zero.
-foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -group_path_count 500 \
-    -endpoint_path_count 1 -slack_max $setup_margin] {
-  delay_capture $path clk_port_skew
 }
 
 # Registers behind the tiles' outputs. The sign-off command's delay
@@ -531,10 +539,8 @@ report_state
 # and routing them can lose more than the setup aim keeps: 1.3 ps on the
 # layout of commit 0a24e7b, 8.9 ps on another. Each further round reads
 # the routed result. The first one runs where setup is under the aim or
-# hold misses, and gives each register behind a port that is still under
-# the aim its own clock buffer; the later ones run while setup keeps less
-# than half the aim, so that flat timing keeps a few ps, or hold keeps
-# less than its margin.
+# hold misses, the later ones while setup keeps less than half the aim, so
+# that flat timing keeps a few ps, or hold keeps less than its margin.
 # Every round repairs setup with the aim raised by what routing lost below
 # zero, gives a register that missed and stays under that aim its own
 # clock buffer, repairs hold, and routes the changes. Four rounds at most.
@@ -594,12 +600,6 @@ for {set round 1} {$round <= 4} {incr round} {
     set path [lindex [find_timing_paths -to $pins -path_delay max] 0]
     if {$path ne "" && [get_property $path slack] < $round_margin} {
       delay_capture $path clk_late_skew
-    }
-  }
-  if {$round == 1} {
-    foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -group_path_count 500 \
-        -endpoint_path_count 1 -slack_max $setup_margin] {
-      delay_capture $path clk_port_skew
     }
   }
   repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
