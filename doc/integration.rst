@@ -325,6 +325,14 @@ of the top, as listed below.
      - 172.1
      - 136.8
 
+The release 1.1 candidate (commit 730e3e1), which is not a release, balances
+the mean arrival at the tiles' flops against the mean at the top's (0.9 ps
+apart) and reads 549.8 ps at most, 506.4 ps mean and 54.4 ps of skew at SS.
+Its timing views give 468.7 to 544.9 ps at SS, 340.1 to 388.9 ps at TT and
+261.7 to 302.2 ps at FF, and its hand-off SDC names
+``u_crossbar.g_port[7].u_port.rel_page[5]$_DFF_P_`` at 505.8, 362.3 and
+280.9 ps.
+
 The port budgets of section 5 count from these arrivals, so the chip's
 registers that face the block's ports must be clocked at the same time.
 The chip's clock tree must therefore deliver its clock at those registers
@@ -551,6 +559,9 @@ every engine works on rows that partially match the pattern's segment.
      - 106.1
      - 426.2
 
+The SRAM column comes from the kit's typical-only SRAM views and is an
+estimate.
+
 The top's whole sign-off run of release 1.0 measured 526.52 mW at TT over
 the virus window, the
 tiles included, and its IR analysis draws that power. For the IR analysis
@@ -698,7 +709,7 @@ ignored, and ``rst_n`` abandons a running test.
 10. Known Limitations and Open Items
 ====================================
 
-Both levels are signed off by the sign-off command (release 1.0). The
+Both levels are signed off by the sign-off command in release 1.0. The
 limitations of the block and its views, and every open row of the
 pending list with its figure and run, are listed below.
 
@@ -709,25 +720,34 @@ pending list with its figure and run, are listed below.
    * - Item
      - State
    * - Flat timing across the hierarchy (``flat_timing``)
-     - Setup -12.6 ps at SS in ``func``, ``capture`` and ``mbist`` on 563
-       paths, every one from a row-stream input pin to the input port's
-       entry registers. Their 370 ps input budget counts from the mean
-       clock arrival of every flop; in flat timing that mean holds the
-       tiles' flops, whose own trees clock them later, so the budget's
-       reference moves later while the entry registers stay early. The
-       sign-off command, which times the tiles by their views, meets
-       these paths. Hold meets at FF (+8.4 ps), ``shift`` meets, and every
-       path across a tile edge meets (+24.7 ps of setup at worst). An
-       integrator who times the block flat should expect these paths to
-       read about 13 ps short against the budget's reference and time the
-       row stream against the hand-off SDC's reference register instead.
-       A repair-stage setting that balances the means of the tiles' and
-       the top's register arrivals meets flat timing in every mode on the
-       same routed database, but is not in release 1.0.
+     - Met in every mode and corner in the clean-checkout run of commit
+       730e3e1 (setup +3.2 ps at SS, hold +5.9 ps at FF, +27.8 ps across
+       tile edges). In release 1.0 it missed by -12.6 ps at SS on 563
+       paths from the row stream pins to the input port's entry
+       registers, which stood up to 137 um from their pins; an integrator
+       who times release 1.0 flat should time the row stream against the
+       hand-off SDC's reference register instead. The row stays listed
+       until one whole run passes.
    * - Sign-off of both levels
      - Release 1.0 (commit 98f174b): SIGNOFF PASS for ``lpm_tile`` and for
        ``lpm_top`` from one ``make signoff`` in a clean checkout; setup
-       +5.66 ps at SS and hold +3.26 ps at FF at the top.
+       +5.66 ps at SS and hold +3.26 ps at FF at the top. The release 1.1
+       candidate (commit 730e3e1) failed the top's ``ir`` and ``clocks``
+       checks, as listed below, and is not a release.
+   * - Static IR drop on VSS (``lpm_top:ir:drop/VSS``)
+     - 1.8386% against 1.8% in the candidate's run, at the west edge beside
+       the row stream pins, where the entry registers now stand outside
+       the first column of bumps. Release 1.0 reads 1.541%.
+   * - Skew of the port registers (``lpm_top:clocks:port_skew``)
+     - 44.1 ps against 34 ps at SS in the candidate's run, on 28 entry
+       registers with a clock buffer of their own. Later commits keep
+       every register behind a data input on the tree's clock; this has
+       had no whole run.
+   * - DRC
+     - The sign-off command's deck runs on a sample of the top's windows
+       (250 of 1,247), and its markers of the 17 rules that stock blocks
+       break too (314,164 in the candidate's run) are not judged. The rest
+       of the die has the router's own check, 0 violations.
    * - Empty pattern
      - A pattern with no segments matches every row, so ``LIKE ''``, which
        matches only rows of length 0, cannot be expressed.
@@ -739,6 +759,9 @@ pending list with its figure and run, are listed below.
    * - SRAM views
      - The kit's SRAMs are abstract. Their timing views are typical only,
        so they are timed with 10% derating each way at every corner, and
-       the GDS holds an empty cell for each.
+       the GDS holds an empty cell for each. The figures that rest on these
+       views are estimates: setup at SS and hold at FF of every path to
+       and from an SRAM, MBIST at speed, and the SRAMs' share of the power
+       (section 8.2).
    * - Constraints
      - The hand-off SDC belongs to this layout (section 2.2).

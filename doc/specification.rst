@@ -1079,8 +1079,9 @@ The repair stage keeps these margins.
        Routed, the stage lost 1.3 ps against that aim on one layout and
        8.9 ps on another, so it reads every routed result and repairs
        again, with the aim raised by what routing lost below zero, until
-       setup and hold meet, three more rounds at most. Registers behind
-       the ports that stay under the aim take a clock buffer of their own.
+       setup keeps half the aim and hold its margin, four more rounds at
+       most. Registers behind data inputs keep the tree's clock, since
+       sign-off bounds the port registers' skew at 34 ps.
    * - Hold at FF
      - 3 ps
      - The sign-off command read the top's hold 3.0 ps below the flow's

@@ -217,6 +217,66 @@ overflow and DRC are measured from the clock tree and routing on.
      - 0
      - 15,520 (sign-off, standard cells)
 
+   * - Top, entries at their pins, pins left to the pin placer
+       (development build)
+     - Top layout
+     - detailed routing, stopped
+     - not timed
+     - not timed
+     - not timed
+     - 59
+     - about 280, not converging
+     - not recorded
+   * - Top, row stream pins spread, hold trim, one round on routed wires
+       (development build)
+     - Top layout
+     - GDS
+     - -3.7 (flow)
+     - -4.4
+     - +4.4 (flow)
+     - 31
+     - 0
+     - not recorded
+   * - Top, rounds on routed wires (commit f2eb56f, development build)
+     - Top layout
+     - GDS, sign-off slack group fails hold
+     - +4.8 (flow), +7.19 (sign-off), flat +1.6
+     - 0
+     - +0.2 (flow), -0.40 (sign-off)
+     - 31
+     - 0
+     - not recorded
+   * - Top, hold margin 3 ps and own clock buffers undone for hold (commit
+       730e3e1, development build)
+     - Top layout
+     - GDS, sign-off slack group passes
+     - +3.9 (flow), +5.79 (sign-off), flat +3.2
+     - 0
+     - +4.7 (flow), +2.52 (sign-off)
+     - 31
+     - 0
+     - not recorded
+
+   * - Release 1.1 candidate, clean checkout (commit 730e3e1)
+     - Sign-off runs
+     - GDS, SIGNOFF PASS tile, SIGNOFF FAIL top (ir, clocks)
+     - +3.9 (flow), +5.79 (sign-off), flat +3.2
+     - 0
+     - +4.7 (flow), +2.52 (sign-off)
+     - 31
+     - 0
+     - 15,671 (sign-off, standard cells)
+   * - Top, registers behind data inputs on the tree's clock (commit 909429e,
+       development build)
+     - Top layout
+     - GDS, sign-off slack group passes
+     - +2.2 (flow), flat +1.2
+     - 0
+     - +4.1 (flow)
+     - 31
+     - 0
+     - not recorded
+
 Figures of the flow are those of its final report, one corner a session,
 from commit 2632fbb on. Overflow is global routing's last pass.
 

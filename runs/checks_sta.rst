@@ -69,7 +69,35 @@ sessions are independent, and ``make -j4 flat-timing`` runs four at once.
 3. Results
 ==========
 
-3.0 Release 1.0 (commit 98f174b)
+3.0 Release 1.1 candidate (commit 730e3e1)
+------------------------------------------
+
+``make signoff`` in a clean checkout of commit 730e3e1 ran the own checks
+four at a time after both levels' whole sign-off runs (record 'Sign-off
+runs', section 5), on the flow's final netlists and SPEF of both levels
+in that checkout.
+
+::
+
+  setup/func/SS             3.2          0.0          0  ok
+  hold/func/SS             23.4          0.0          0  ok
+  setup/func/FF           127.6          0.0          0  ok
+  hold/func/FF              5.9          0.0          0  ok
+  setup/capture/SS          3.2          0.0          0  ok
+  setup/mbist/SS            3.2          0.0          0  ok
+  setup/shift/SS          101.7          0.0          0  ok
+  hold/shift/FF             5.9          0.0          0  ok
+
+Every mode and corner meets. The worst setup paths at SS run from row
+stream pins to entry registers (+3.2 ps, ``s_axis_row_tdata[111]`` to
+``u_input_port.entry[690]``), and the worst across a tile edge keeps
++27.8 ps. The clock check read 495.5 to 549.8 ps at SS (mean 506.4 ps),
+a skew of 54.4 ps, with the tiles' flops 0.9 ps after the top's on
+average. On the development build of commit 909429e, which gives no
+register behind a data input its own clock buffer, flat timing read
++1.2 ps at SS in ``func``.
+
+3.1 Release 1.0 (commit 98f174b)
 --------------------------------
 
 ``make signoff`` in a clean checkout of commit 98f174b ran ``flat-timing``
@@ -98,17 +126,17 @@ one after another (about 5 minutes each).
       27.3  scan_in[124] -> u_tile_7/rddata_data_q[99]$_DFF_P_/SI
 
 Every failing path still runs from a row-stream input pin to an entry
-register of the input port, the cause of section 3.1; the paths across
+register of the input port, the cause of section 3.2; the paths across
 tile edges gained about 19 ps of setup from the repair stage's clock
 buffers behind tile outputs (record 'Top layout to GDS', section 13).
-The figures of section 3.1 read the sign-off command's netlists and
+The figures of section 3.2 read the sign-off command's netlists and
 SPEF of another layout, so the two are not compared path by path.
 
 The clock check read 434.4 to 479.3 ps from the ``clk`` pin to the
 56,881 flops at SS (mean 455.1 ps), a skew of 44.9 ps, inside 650 ps and
 120 ps, and every SRAM clock pin within 12.9 ps of the mean.
 
-3.1 Final layouts
+3.2 Final layouts
 -----------------
 
 The latest results are from the sign-off netlists and SPEF of the top's
@@ -132,7 +160,7 @@ their budget counts from (record 'Top layout to GDS', sections 10.3 and
 11, with the three attempts at it), and the miss is on the pending list
 as ``flat_timing``.
 
-3.2 Layout of commit 50cf674
+3.3 Layout of commit 50cf674
 ----------------------------
 
 The results below are from the routed top of commit 50cf674 under the

@@ -370,7 +370,34 @@ The top's timing views give 409.8 to 475.8 ps from the ``clk`` pin
 section 5: the repair stage now clocks 15 registers behind tile outputs
 through a buffer of their own (record 'Top layout to GDS', section 13).
 
-8. Not checked
+8. Views of the release 1.1 candidate (commit 730e3e1)
+=====================================================
+
+``make handoff`` ran from 04:39 to 05:09 UTC on 2026-12-23 in the clean
+checkout of commit 730e3e1 whose ``make signoff`` is record 'Sign-off
+runs', section 5, beside that target's sign-off runs, from the final
+databases that the checkout had built, and exited 0. The manifest says
+"at commit 730e3e1, with changes" and names 27 files: the layout picture
+that the build writes into runs/ had changed in the working tree. The
+check's lines match those of section 7 (tile 334 signal pins, top 925,
+1,068 top pin shapes against the GDS, every SDC with 0 findings), and
+all three checks passed. The reference registers and their arrivals at
+SS, TT and FF are listed below.
+
+::
+
+  handoff_sdc: lpm_top func clk u_crossbar.g_port[7].u_port.rel_page[5]$_DFF_P_/CLK 505.8 362.3 280.9
+  handoff_sdc: lpm_top func tck u_tap.u_status_sync.meta[27]$_DFF_P_/CLK 232.3 172.1 136.8
+  handoff_sdc: lpm_tile func clk g_engine[1].u_engine.match_vector[50]$_DFF_P_/CLK 196.5 141.7 111.4
+
+The top's timing views give 468.7 to 544.9 ps from the ``clk`` pin
+(early and late, rising, at zero slew) at SS, 340.1 to 388.9 ps at TT and
+261.7 to 302.2 ps at FF, 59 to 69 ps later at SS than in release 1.0: the
+register tree came out deeper on this layout, and the repair stage
+balances the tiles' mean against the top's (record 'Top layout to GDS',
+section 15).
+
+9. Not checked
 ==============
 
 - The views of sections 1 to 6 were written from a build folder that

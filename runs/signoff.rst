@@ -437,7 +437,7 @@ this run. ``flat-timing`` ran twice at once in the same folder (the
 target's and a second, separate invocation), so its reports of this run are not
 used; it, ``clock-check``, ``virus-ratio`` and ``ir-tiles`` were not
 completed from this checkout, and their figures are those of the final
-layouts in records 'Flat timing and layout checks', section 3.1, and
+layouts in records 'Flat timing and layout checks', section 3.2, and
 'Power-virus ratio and IR at each tile'. The whole ``make signoff`` from a
 clean checkout of a commit that holds the fix above is section 4.
 
@@ -564,7 +564,7 @@ The target then ran the project's own checks one after another.
 
 Flat timing read the flow's final netlists and SPEF of both levels in
 this checkout (the target's defaults). The earlier figure of -16.4 ps on
-1,032 endpoints (record 'Flat timing and layout checks', section 3.1)
+1,032 endpoints (record 'Flat timing and layout checks', section 3.2)
 read the sign-off command's netlists and SPEF of the layout of commit
 0a24e7b; the two differ in their extraction and in the repair stage's
 new clock buffers, and are not compared path by path.
@@ -572,3 +572,121 @@ new clock buffers, and are not compared path by path.
 The target ended with status 2 (make's error exit), because ``flat-timing``
 failed. Both levels are signed off by the sign-off command; the flat
 timing of the row-stream inputs is the one open item.
+
+5. ``make signoff`` from a clean checkout of commit 730e3e1 (release 1.1 candidate)
+====================================================================================
+
+A clean clone of commit 730e3e1 with an empty build folder ran ``make
+signoff`` from 04:22 UTC on 2026-12-23, with ``make handoff`` beside it
+from 04:39 (record 'Hand-off views', section 8). Commit 730e3e1 places the
+input FIFO's entries beside their pins and balances the means of the
+tiles' and the top's clock arrivals (record 'Top layout to GDS', section
+15). A first start of the target on commit f2eb56f was stopped in the
+top's run, after the slack group run alone on the same layout had failed
+hold by -0.4 ps; none of its figures are used.
+
+Both levels were rebuilt to GDS in about 10 minutes. The flow's final
+report reads +3.9 ps of setup at SS and +4.7 ps of hold at FF at the top,
+with 0 router violations; the final DEF equals that of the development
+build of the same commit byte for byte.
+
+5.1 Tile
+--------
+
+``signoff run signoff/lpm_tile.toml --record`` gave SIGNOFF PASS with 27
+checks and the figures of release 1.0 (setup +13.665 ps, hold +7.91 ps,
+26.46 mW, IR 0.318% and 0.320%); the tile is unchanged.
+
+5.2 Top
+-------
+
+``signoff run signoff/lpm_top.toml -j 8 --record`` ran for 74 minutes:
+
+::
+
+  FAIL  ir           1 of 2 items passed, 1605 s
+        fail drop/VSS: 1.8386 % (at most 1.8), 12.9 mV at clk_port_skew69025 (1.323, 127.98)
+  PASS  mutants      2 of 2 items passed, 3698 s
+  PASS  drc          3 of 3 items passed, 3699 s
+        note: the deck ran on 250 of the die's 1247 windows; --seed draws others
+        note: 314164 markers lie in 17 rules that stock blocks break too, and are not judged
+  FAIL  clocks       29 of 32 items passed, 4429 s
+        fail port_skew/func/SS/clk: 0.0441 ns (at most 0.034), u_input_port.entry[1227]$_DFFE_PP_/CLK at 0.5463, mean 0.5022; 28 of 1971 port registers over
+  SIGNOFF FAIL lpm_top (not signed off): 27 passed; failed: ir, clocks
+
+Its main figures are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Setup slack at SS
+     - +5.79 ps
+   * - Hold slack at FF
+     - +2.52 ps
+   * - Static IR drop
+     - 1.792% on VDD at ``u_tile_6`` (263.8, 38.5 um), **1.839%** on VSS at
+       the west edge (1.3, 128.0 um), against 1.8%
+   * - Port register skew at SS
+     - **44.1 ps** (``capture``, ``func`` and ``mbist``) against 34 ps, 28
+       of 1,971 port registers over; 29.7 ps at TT
+   * - Power over the virus window
+     - 530.41 mW at TT, each tile counted with 26.46 mW
+   * - Cell area
+     - 15,670.9 um2
+   * - Coverage
+     - 98.7% of lines, 97.5% of branches
+   * - Mutants
+     - 27 of 30 caught, 18 of 20 in control (2 proved equivalent); the BIST
+       compare of the even match bank stuck off is now caught by ``mbist``
+   * - Netlist simulation
+     - 24 of 24 items
+
+The VSS drop is broad: 10.5 to 12.9 mV over x 0 to 10 um and y 100 to
+140 um, falling to 9.5 mV at x 20 um, where the rail is farthest from the
+bumps of its net and where the entries now stand with their padding and
+port buffers. The port registers over the skew bar are entry registers
+that the repair stage had given a clock buffer of their own on routed
+wires, to lift their setup above its aim.
+
+5.3 The project's own checks
+----------------------------
+
+The target then ran the project's own checks four at a time, each with
+its logs under the build folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``chains-check``
+     - pass
+   * - ``tile-scan-shift``, ``top-scan-shift``
+     - pass, every chain (tile 11 chains, top 130)
+   * - ``xcheck``
+     - pass
+   * - ``vt-check``
+     - pass, 0% SLVT (tile 26,264 cells, top 110,120, whole 320,232)
+   * - ``util-check``
+     - pass, tile 67.9% of the core, channels pass
+   * - ``flat-timing``
+     - pass in every mode and corner: setup +3.2 ps at SS in ``func``,
+       ``capture`` and ``mbist``, ``shift`` +101.7 ps, hold +5.9 ps at FF
+       and +23.4 ps at SS; +27.8 ps across a tile edge
+   * - ``clock-check``
+     - pass, 549.8 ps at most from the ``clk`` pin at SS (mean 506.4 ps),
+       skew 54.4 ps; the tiles' flops 0.9 ps after the top's on average
+   * - ``ir-tiles``
+     - pass, worst ``u_tile_6`` on VDD, 1.792% at the top plus 0.318% in
+       the tile, 2.111% (2.638% at 1.25 times)
+   * - ``virus-ratio``
+     - pass, ratio 1.540 (cells 324.23 mW under the virus, 210.56 mW under
+       the workload, at TT with both SPEF; the SRAMs' 106.06 mW is an
+       estimate)
+
+Every own check passed. The target took 141 minutes and ended with status
+2, because the top's sign-off run failed on ``ir`` and ``clocks``. The
+design is not signed off by this run.
+

@@ -757,7 +757,7 @@ record 'Sign-off runs', section 4 (SIGNOFF PASS at both levels).
 
 Release 1.0 (commit 98f174b) meets sign-off but its flat timing misses
 setup by -12.6 ps at SS on 563 row-stream input paths (record 'Flat
-timing and layout checks', section 3.0). The port budgets count from the
+timing and layout checks', section 3.1). The port budgets count from the
 mean clock arrival of the flops. Sign-off, which times the tiles by their
 views, takes the top's flops alone; flat timing takes all 56,881, 38,240
 of them in the tiles. The release's clock check puts the top's flops at
@@ -824,7 +824,195 @@ With the defaults, the same stage on the same routed database wrote a
 final DEF byte for byte equal to that of release 1.0's clean checkout,
 with the same final report (+0.1 ps setup at SS, +6.3 ps hold at FF).
 
-15. Not checked or failed
+15. Row stream inputs at their pins, and the means measured
+===========================================================
+
+15.1 The failing paths
+----------------------
+
+Release 1.0 missed flat timing by -12.6 ps at SS on 563 paths from the row
+stream pins to ``u_input_port.entry``. The worst of them on the release's
+layout is listed below cell by cell at SS, from the flow's final database
+and slow SPEF (the datapath of commit 98f174b; the clock arrivals are those
+of the means-balanced stage of section 14 on the same routed database).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cell, place (um)
+     - Load (fF)
+     - Slew (ps)
+     - Delay (ps)
+   * - Pin ``s_axis_row_tdata[442]``
+     - west edge, (0.0, 170.2)
+     - 0.8
+     - 12.4
+     - 3.2
+   * - Port buffer ``input419``
+     - BUFx3, (1.5, 170.1)
+     - 3.0
+     - 17.2
+     - 23.1
+   * - ``rebuffer1076``, 16 um of wire before it
+     - BUFx2, (17.9, 170.6)
+     - 10.6
+     - 86.3
+     - 60.5
+   * - ``rebuffer1077``, 48 um of wire before it, fan-out 3
+     - BUFx3, (65.6, 170.4)
+     - 13.3
+     - 62.6
+     - 52.4
+   * - Enable multiplexer ``_135882_`` (B2), 70 um of wire before it
+     - AO32x1, (107.6, 198.7)
+     - 0.8
+     - 20.6
+     - 35.8
+   * - ``u_input_port.entry[1021]`` D, scan multiplexer inside the flop
+     - SDFHx1, (108.3, 198.7)
+     -
+     -
+     - setup 30.3
+
+The path holds no hold buffer. From the pin to D it takes 187 ps of the
+290 ps that the 370 ps budget and the 20.4 ps uncertainty leave, 113 ps of
+it in two weak buffers that drive 134 um of wire, because the entry
+register stands 137 um from its pin. The placer pulled a third of the 1,737 entry
+registers east towards the row banks, which their outputs feed with 53 ps
+or more to spare: 1,151 stood within 20 um of the west edge, 37 between
+20 and 40 um, 6 between 40 and 60 um and 543 between 60 and 120 um. Each pin loads three
+registers through their enable multiplexers, and the pins themselves had
+gathered at 0.1 um pitch in the north third of the spine's height.
+
+Placing the entries at their pins moved the limit to hold. The port
+budgets count from the clock arrival of a register that shares no clock
+path with the entry register, so the 5% on-chip variation counts in full
+on both: at SS the reference's late arrival and the entry's early one,
+about 500 ps each, put the capture about 50 ps early, and at FF the same
+two put it about 28 ps late, against a minimum input delay of 0. The tree
+step, repairing hold with its 15 ps margin on estimated wires, padded the
+now short paths with 2,813 buffers, and on extracted wires 247 input paths
+kept 18 to 30 ps of hold at FF while they missed setup at SS by up to
+20.8 ps, since each buffer costs two to three times its FF delay at SS.
+The FIFO's count, full and ready registers stood 60 um east of
+``s_axis_row_tvalid`` behind four gate levels (-20.8 ps).
+
+15.2 Changes
+------------
+
+- Pins (``flow/top/pins.tcl``): the row stream in byte lanes, eight data
+  bits and the lane's keep bit, evenly over the spine's height on each side
+  of the clock and reset pins, with the control pins next to them.
+- Placement (``flow/top/entry_place.tcl``, after global placement): each
+  entry register, its enable multiplexer and the inverter of its own
+  output at the height of its pin, one column for each FIFO slot, and the
+  buffers that timing-driven placement kept on the pin's net at the pin;
+  count, full and ready with the 13 gates between ``s_axis_row_tvalid`` and
+  them beside that pin. Detailed placement legalizes them there. A first
+  try without the pins spread left the entries and their hold buffers in
+  the north third and the router stuck at about 280 violations.
+- Repair stage (``flow/top/eco.tcl``): hold buffers on input paths within
+  ``TOP_ECO_PORT_WINDOW`` (10 ps) of the setup aim come off where every
+  path through them keeps the hold margin and ``TOP_ECO_HOLD_TRIM_GUARD``
+  (4 ps) at FF, three passes at most. After routing, the stage reads the
+  result on extracted wires and repairs again while setup keeps less than
+  the aim (first round) or half of it (later ones), four rounds at most,
+  with the aim raised by what routing lost below zero. Registers that miss
+  on routed wires, and those behind ports under the aim, take a clock
+  buffer of their own where their launches keep twice its delay and their
+  hold keeps it.
+- Means (``flow/top/clock_balance.tcl``, ``flow/tile/abstract.tcl``): the
+  stage reads both means at SS midway between early and late, as the flat
+  clock check does, with the tile's mean placed between its view's
+  earliest and latest register by an offset that the tile's abstract step
+  measures on the tile (-0.44 ps), and moves the earlier side by a delay
+  buffer ahead of the trunk, a resized trunk buffer or both. The constant
+  offset of section 14 is gone: the stage read the late arrivals, which
+  carry the derate on the whole insertion. The means are the flow's
+  default.
+
+15.3 Hold at sign-off
+---------------------
+
+The sign-off command's slack group, run alone on the layout of commit
+f2eb56f, failed hold by -0.4 ps at FF on ``s_axis_row_tdata[88]`` to
+``u_input_port.entry[1246]`` in every mode, where the flow's final report
+read +0.2 ps. That register had taken its own clock buffer in the stage's
+first round on routed wires with 24.5 ps of hold, and the routed result
+left it 0.4 ps. The hold repair could not pad the path, which setup also
+binds. Commit 730e3e1 gives the stage a hold margin of 3 ps (the command
+had read the top's hold 3.0 ps below the flow's report on release 1.0),
+and in each round takes a register's own clock buffer out again where its
+routed hold keeps less than that. One was taken out.
+
+15.4 Result
+-----------
+
+The development build of commit 730e3e1, from floorplan on, is compared
+below with release 1.0. A clean checkout of the same commit wrote the same
+final DEF byte for byte. The tile is unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.0
+     - Commit 730e3e1
+   * - Worst entry register from its pin
+     - 137 um
+     - 16 um (1.2 to 15.9 um from the edge, median 7.6 um)
+   * - ``s_axis_row_tdata[442]`` to ``entry[1021]`` at SS
+     - 187 ps from pin to D, no hold buffer, setup -12.6 ps flat
+     - within 16 um, three hold cells, setup +6.6 ps and hold +21.9 ps
+       at FF (flow)
+   * - Means of the tiles' and the top's flops, stage's reading
+     - 4.1 ps by late arrivals (17.4 ps in the clock check)
+     - +23.8 ps before, BUFx12f ahead of the register tap, -0.1 ps
+       expected
+   * - Same, flat clock check
+     - tiles +17.4 ps
+     - tiles +0.9 ps
+   * - Stage's rounds on routed wires, setup
+     - one pass, +0.1 ps
+     - -9.7, -14.0, -2.7 ps, then +4.4 ps (hold +4.3 ps) after the third
+       further round
+   * - Flow's final report, setup at SS / hold at FF
+     - +0.1 ps / +6.3 ps
+     - +3.9 ps / +4.7 ps
+   * - Sign-off slack group alone, setup / hold
+     - +5.66 ps / +3.26 ps (whole run)
+     - +5.79 ps / +2.52 ps
+   * - Flat timing, setup at SS in ``func``
+     - -12.6 ps, 563 endpoints
+     - +3.2 ps, ``s_axis_row_tdata[111]`` to ``entry[690]``
+   * - Flat, worst path across a tile edge
+     - +24.7 ps
+     - +27.8 ps, ``u_tile_0/u_refill_arbiter.rdreq_engine[2]`` to the
+       crossbar
+   * - Clock check: latest flop, skew, mean
+     - 479.3 ps, 44.9 ps, 455.1 ps
+     - 549.8 ps, 54.4 ps, 506.4 ps
+   * - Hold padding taken off input paths
+     - none
+     - 452 buffers
+   * - Registers on a clock buffer of their own
+     - 15 (tiles' outputs)
+     - 60 (54 behind ports, 3 behind tiles' outputs, 4 in later rounds,
+       one taken out again)
+
+The register tree now comes out about 44 ps later than in release 1.0
+after the tree step (531.6 to 545.8 ps against 487.6 to 502.3 ps), with a
+level more on the branch to the west end, and the stage's first measured
+gap is the tiles 23.8 ps late. The insertion delay grew from 479.3 to
+549.8 ps, within the 650 ps limit. The whole clean-checkout run of the
+candidate is in runs/ record 'Sign-off runs', section 5, and its routed
+top, as the flow's picture step (``flow/picture.tcl``) drew it in that
+run's checkout, is ``runs/lpm_top_routed_730e3e1.png``. The entry columns
+are too narrow to stand out at that scale; ``runs/lpm_top_routed.png``
+stays the picture of release 1.0.
+
+16. Not checked or failed
 =========================
 
 The runs before commit 8ed01c2 never reached 0 router violations (107
@@ -835,6 +1023,17 @@ router ends clean and the final report reads extracted wires.
 
 The repair stage's hold margin is derived from the budget register's
 offset from each corner's mean (0.1 ps on the layout of section 11). Its
-setup aim of 5 ps above that margin is set from one layout, where the
-stage aimed at the derived margin alone ended 1.3 ps short once its nets
-were routed, and a later layout can need more.
+setup aim of 5 ps is no longer trusted alone: from commit f2eb56f the
+stage reads its routed result and repairs again (section 15). Flat timing
+reads the row stream's input paths about 3 ps tighter than the flow's
+final report of the same layout, of which the means explain 0.6 ps; the
+rest was not traced. Some input paths still keep 20 ps and more of hold
+at FF with their padding, where a sibling entry on the same pin sets the
+hold that a shared buffer must keep.
+
+The layout of section 15 was judged for IR drop and clocks only by the
+whole sign-off run of commit 730e3e1 (record 'Sign-off runs', section 5),
+which found 1.8386% on VSS at the west edge and 44.1 ps of port register
+skew. The layout of commit 909429e, which takes the own clock buffers off
+the port registers, has had the sign-off command's slack group alone, and
+no IR or clocks check.
