@@ -371,7 +371,7 @@ section 5: the repair stage now clocks 15 registers behind tile outputs
 through a buffer of their own (record 'Top layout to GDS', section 13).
 
 8. Views of the release 1.1 candidate (commit 730e3e1)
-=====================================================
+======================================================
 
 ``make handoff`` ran from 04:39 to 05:09 UTC on 2026-12-23 in the clean
 checkout of commit 730e3e1 whose ``make signoff`` is record 'Sign-off
