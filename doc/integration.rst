@@ -18,7 +18,7 @@ chip needs to place, time, power and test the block.
 
 The RTL and the outline were frozen at commit a0f5bd6 (Tewkesbury-LPM
 Specification, section 7). Figures below name the run that measured them.
-Where no run is named they come from release 1.0 (commit 98f174b): the
+Where no run is named they come from release 1.1 (commit 5910898): the
 final databases of both levels that a clean checkout of it built, which
 the hand-off views are written from, and the whole sign-off runs and the
 project's own checks of that checkout.
@@ -162,30 +162,32 @@ its edge measured from the die's lower-left corner.
      - Span (um)
    * - West
      - M4
-     - ``s_axis_row_tdata``, ``tkeep``, ``tuser``, ``tlast``, ``tvalid``
-     - 580
-     - y 151.30 to 206.90
+     - ``s_axis_row_tdata`` and ``tkeep``, in byte lanes of eight data
+       bits and the lane's keep bit, evenly over the spine's height on
+       each side of the clock and reset pins
+     - 576
+     - y 74.99 to 206.89
    * - West
      - M4
-     - ``s_axis_row_tready``
-     - 1
-     - y 89.96
+     - ``s_axis_row_tuser``, ``tlast``, ``tvalid``, ``tready``
+     - 5
+     - y 150.06 to 150.83
    * - West
      - M4
      - ``clk`` on the spine's centre line, ``scan_en``, ``test_mode``,
        ``rst_n``
      - 4
-     - y 141.42, 140.46, 133.07, 132.97
+     - y 141.42, 142.86, 133.07, 132.97
    * - East
      - M4
      - ``m_axis_bm_tdata``, ``tkeep``, ``tlast``, ``tvalid``, ``tready``
      - 75
-     - y 99.55 to 137.59
+     - y 110.70 to 155.44
    * - East
      - M4
      - ``tap_tck``, ``tap_tdi``, ``tap_tms``, ``tap_trst_n``, ``tap_tdo``
      - 5
-     - y 75.17 to 90.74
+     - y 75.18 to 83.53
    * - North
      - M5
      - ``scan_in`` and ``scan_out`` 42 to 52 (``u_tile_0``)
@@ -274,13 +276,14 @@ the SRAMs, whose views are typical only. Paths between ``clk`` and
 
 The clock enters on the west edge on the spine's centre line. A trunk runs
 east along the spine and branches to each tile's clock pin and to the
-top's register tree, and each tile builds its own tree. Fifteen top
-registers behind tile outputs take their clock through one buffer of
-their own, about 15 ps later at SS than their neighbours (the repair
-stage's step for the row stream's entry registers found none to take in
-release 1.0). The insertion
-delay and skew below hold from the ``clk`` pin to every flop, the tiles'
-included.
+top's register tree, and each tile builds its own tree. The repair stage
+balances the mean arrival at the tiles' flops against the mean at the
+top's by a delay ahead of the trunk, and in release 1.1 eight top
+registers take their clock through one buffer of their own: three behind
+tile outputs (``u_reorder.res_tag_pad`` and ``res_valid_pad``) and five of
+the crossbar's SRAM read registers (``u_crossbar.half_data``). No register
+behind a data input port has one. The insertion delay and skew below hold
+from the ``clk`` pin to every flop, the tiles' included.
 
 .. list-table::
    :header-rows: 1
@@ -291,19 +294,19 @@ included.
      - Measured
    * - Insertion delay, ``clk`` pin to any flop
      - 650 ps
-     - 479.3 ps at most, 455.1 ps mean, at SS (``make clock-check``)
+     - 546.4 ps at most, 506.3 ps mean, at SS (``make clock-check``); the
+       latest is ``u_crossbar.half_data[1][0][71]``
    * - Skew
      - 120 ps
-     - 44.9 ps at SS
+     - 51.0 ps at SS; the tiles' flops 1.3 ps after the top's on average
 
 The figures are from ``make clock-check`` (flat timing of both levels at
-SS on the final netlists and SPEF of both levels of release 1.0). The
-timing views give the insertion at
-the ``clk`` pin of each corner, early and late with the on-chip
-variation, for a rising edge at zero slew: 409.8 to 475.8 ps at SS, 295.4
-to 344.3 ps at TT and 231.0 to 276.1 ps at FF. The hand-off SDC names the
-arrival at the reference register of each clock, the same in every mode
-of the top, as listed below.
+SS on the final netlists and SPEF of both levels of release 1.1). The
+timing views give the insertion at the ``clk`` pin of each corner, early
+and late with the on-chip variation, for a rising edge at zero slew:
+468.7 to 541.1 ps at SS, 339.5 to 387.6 ps at TT and 261.7 to 302.2 ps at
+FF. The hand-off SDC names the arrival at the reference register of each
+clock, the same in every mode of the top, as listed below.
 
 .. list-table::
    :header-rows: 1
@@ -315,23 +318,25 @@ of the top, as listed below.
      - TT (ps)
      - FF (ps)
    * - ``clk``
-     - ``u_page_table.count[20]$_DFF_P_``
-     - 443.4
-     - 320.6
-     - 251.2
+     - ``u_page_table.link[58]$_DFFE_PP_``
+     - 505.4
+     - 361.9
+     - 280.6
    * - ``tck``
-     - ``u_tap.u_status_sync.stable[3]$_DFF_P_``
-     - 232.0
+     - ``u_tap.u_status_sync.meta[27]$_DFF_P_``
+     - 232.3
      - 172.1
      - 136.8
 
-The release 1.1 candidate (commit 730e3e1), which is not a release, balances
-the mean arrival at the tiles' flops against the mean at the top's (0.9 ps
-apart) and reads 549.8 ps at most, 506.4 ps mean and 54.4 ps of skew at SS.
-Its timing views give 468.7 to 544.9 ps at SS, 340.1 to 388.9 ps at TT and
-261.7 to 302.2 ps at FF, and its hand-off SDC names
-``u_crossbar.g_port[7].u_port.rel_page[5]$_DFF_P_`` at 505.8, 362.3 and
-280.9 ps.
+Release 1.0 (commit 98f174b) read 479.3 ps at most, 455.1 ps mean and
+44.9 ps of skew at SS, with the tiles' flops 17.4 ps after the top's on
+average; its views give 409.8 to 475.8 ps at SS, 295.4 to 344.3 ps at TT
+and 231.0 to 276.1 ps at FF, and its hand-off SDC names
+``u_page_table.count[20]$_DFF_P_`` at 443.4, 320.6 and 251.2 ps for
+``clk`` and ``u_tap.u_status_sync.stable[3]$_DFF_P_`` at 232.0, 172.1 and
+136.8 ps for ``tck``. Release 1.1's register tree comes out about 44 ps
+later, with one level more on the branch to the west end. An integrator
+uses the views and SDC of the release that it builds in.
 
 The port budgets of section 5 count from these arrivals, so the chip's
 registers that face the block's ports must be clocked at the same time.
@@ -550,21 +555,21 @@ every engine works on rows that partially match the pattern's segment.
      - Total (mW)
    * - ``+test=workload``
      - 924.46 to 4,873.90
-     - 209.1
+     - 210.4
      - 106.1
-     - 315.2
+     - 316.5
    * - ``+test=virus``
      - 524.62 to 4,604.62
-     - 320.1
+     - 324.1
      - 106.1
-     - 426.2
+     - 430.2
 
-The SRAM column comes from the kit's typical-only SRAM views and is an
-estimate.
+The figures are those of release 1.1 (ratio 1.540; release 1.0 read
+209.1 and 320.1 mW of standard cells, 1.531). The SRAM column comes from
+the kit's typical-only SRAM views and is an estimate.
 
-The top's whole sign-off run of release 1.0 measured 526.52 mW at TT over
-the virus window, the
-tiles included, and its IR analysis draws that power. For the IR analysis
+The top's whole sign-off run of release 1.1 measured 530.28 mW at TT over
+the virus window (526.52 mW in release 1.0), the tiles included, and its IR analysis draws that power. For the IR analysis
 each 256x128 SRAM counts 5 mW, each 256x64 3 mW and each 64x64 2.5 mW,
 96 mW for all 22.
 
@@ -586,21 +591,27 @@ the figures of the final runs.
    * - Tile, every instance
      - 0.6%
      - 0.318% on VDD, 0.320% on VSS (tile's whole sign-off run of
-       release 1.0)
+       release 1.1, unchanged from release 1.0)
    * - Top, bumps to the tile pins and top cells
      - 1.8%
-     - 1.790% on VDD at the supply node of ``u_tile_6``, 1.541% on VSS at
-       that of ``u_tile_3`` (top's whole sign-off run of release 1.0)
+     - 1.7921% on VDD at the supply node of ``u_tile_6``, 1.722% on VSS at
+       the west edge beside the row stream pins (1.3, 128.0 um), in the
+       top's whole sign-off run of release 1.1; release 1.0 read 1.790%
+       and 1.541% (VSS at ``u_tile_3``)
    * - Top's drop at each tile plus the tile's own
      - 2.4%
-     - 2.108% at worst, ``u_tile_6`` on VDD (``make ir-tiles``)
+     - 2.111% at worst, ``u_tile_6`` on VDD (``make ir-tiles``, release
+       1.1; 2.108% in release 1.0)
 
 ``make ir-tiles`` gives, for each tile instance and rail, the top's drop at
 the instance, the tile's own worst, their sum against 2.4% and at 1.25
 times against 3%, and the place of each worst point. The top's analysis
 puts each tile's current at one node in the middle of its supply pins,
-where the top's drop reaches its worst, 1.790% on VDD at ``u_tile_6``. A chip whose
-own grid adds drop above the bumps must take it from outside this budget.
+where the top's drop reaches its worst, 1.7921% on VDD at ``u_tile_6``,
+0.06 mV inside the top's share. On VSS the worst lies at the west edge,
+where the input FIFO's entry registers stand beside their pins, half way
+between two VSS bumps. A chip whose own grid adds drop above the bumps
+must take it from outside this budget; the top leaves it no margin.
 
 9. Test
 =======
@@ -709,9 +720,10 @@ ignored, and ``rst_n`` abandons a running test.
 10. Known Limitations and Open Items
 ====================================
 
-Both levels are signed off by the sign-off command in release 1.0. The
-limitations of the block and its views, and every open row of the
-pending list with its figure and run, are listed below.
+Both levels are signed off by the sign-off command in release 1.1
+(commit 5910898), and every own check of the project passes in the same
+run, flat timing among them. The limitations of the block and its views
+are listed below; the pending list is empty.
 
 .. list-table::
    :header-rows: 1
@@ -719,34 +731,29 @@ pending list with its figure and run, are listed below.
 
    * - Item
      - State
-   * - Flat timing across the hierarchy (``flat_timing``)
-     - Met in every mode and corner in the clean-checkout run of commit
-       730e3e1 (setup +3.2 ps at SS, hold +5.9 ps at FF, +27.8 ps across
-       tile edges). In release 1.0 it missed by -12.6 ps at SS on 563
-       paths from the row stream pins to the input port's entry
-       registers, which stood up to 137 um from their pins; an integrator
-       who times release 1.0 flat should time the row stream against the
-       hand-off SDC's reference register instead. The row stays listed
-       until one whole run passes.
    * - Sign-off of both levels
-     - Release 1.0 (commit 98f174b): SIGNOFF PASS for ``lpm_tile`` and for
-       ``lpm_top`` from one ``make signoff`` in a clean checkout; setup
-       +5.66 ps at SS and hold +3.26 ps at FF at the top. The release 1.1
-       candidate (commit 730e3e1) failed the top's ``ir`` and ``clocks``
-       checks, as listed below, and is not a release.
-   * - Static IR drop on VSS (``lpm_top:ir:drop/VSS``)
-     - 1.8386% against 1.8% in the candidate's run, at the west edge beside
-       the row stream pins, where the entry registers now stand outside
-       the first column of bumps. Release 1.0 reads 1.541%.
-   * - Skew of the port registers (``lpm_top:clocks:port_skew``)
-     - 44.1 ps against 34 ps at SS in the candidate's run, on 28 entry
-       registers with a clock buffer of their own. Later commits keep
-       every register behind a data input on the tree's clock; this has
-       had no whole run.
+     - Release 1.1 (commit 5910898): SIGNOFF PASS for ``lpm_tile`` and for
+       ``lpm_top`` and every own check passing, from one ``make signoff``
+       in a clean checkout; setup +5.406 ps at SS and hold +2.863 ps at FF
+       at the top. Release 1.0 (commit 98f174b) passed both levels too,
+       with setup +5.66 ps and hold +3.26 ps, but missed flat timing.
+   * - Flat timing across the hierarchy
+     - Met in every mode and corner in release 1.1: setup +1.2 ps at SS
+       on ``s_axis_row_tdata[390]`` to ``u_input_port.entry[969]`` (the
+       next path +3.1 ps), hold +9.0 ps at FF, +4.0 ps across tile edges.
+       In release 1.0 it missed by -12.6 ps at SS on 563 paths from the
+       row stream pins to the input port's entry registers; an integrator
+       who times release 1.0 flat should time the row stream against the
+       hand-off SDC's reference register instead.
+   * - Margins
+     - The top's VDD drop stands 0.06 mV and its VSS drop 0.55 mV inside
+       the 1.8% share, and flat setup 1.2 ps inside the clock. A rebuild
+       from the release commit writes the same layout byte for byte, so
+       these figures repeat; any change to the layout needs a whole run.
    * - DRC
      - The sign-off command's deck runs on a sample of the top's windows
        (250 of 1,247), and its markers of the 17 rules that stock blocks
-       break too (314,164 in the candidate's run) are not judged. The rest
+       break too (314,220 in release 1.1's run) are not judged. The rest
        of the die has the router's own check, 0 violations.
    * - Empty pattern
      - A pattern with no segments matches every row, so ``LIKE ''``, which

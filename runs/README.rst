@@ -276,6 +276,15 @@ overflow and DRC are measured from the clock tree and routing on.
      - 31
      - 0
      - not recorded
+   * - Release 1.1, clean checkout (commit 5910898)
+     - Sign-off runs
+     - GDS, SIGNOFF PASS tile and top, every own check passes
+     - +2.2 (flow), +5.406 (sign-off), flat +1.2
+     - 0
+     - +4.1 (flow), +2.863 (sign-off)
+     - 31
+     - 0
+     - 15,667 (sign-off, standard cells)
 
 Figures of the flow are those of its final report, one corner a session,
 from commit 2632fbb on. Overflow is global routing's last pass.
@@ -292,5 +301,10 @@ and the IR table of the tile instances. The pictures
 and ``lpm_top_routed.png`` were drawn again by the clean checkout of
 release 1.0 (commit 98f174b) from its databases and came out byte for
 byte the same as the committed ones (tile of commit 2632fbb, top of
-commit 0a24e7b); the top's repair-stage buffers are too small to show at
-the picture's scale.
+commit 0a24e7b). The clean checkout of release 1.1 (commit 5910898) drew
+``lpm_tile_routed.png`` again, byte for byte the same, and
+``lpm_top_routed.png`` anew from its final database, which is the picture
+committed now; ``lpm_top_routed_730e3e1.png`` is the candidate's. The
+placed pictures are release 1.0's, since ``make signoff`` does not draw
+them. The top's repair-stage buffers are too small to show at the
+picture's scale.

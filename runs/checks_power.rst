@@ -305,6 +305,28 @@ views', section 6, to the thousandth of a percent (only the top's VSS
 at 1.25 times reads 1.927% for 1.926%): worst ``u_tile_6`` on VDD, 2.108%
 (2.636% at 1.25 times), PASS.
 
+1.6 Release 1.1
+---------------
+
+``make signoff`` in the clean checkout of commit 5910898 ran
+``virus-ratio`` on that checkout's sign-off netlists and typical SPEF of
+both levels (record 'Sign-off runs', section 6):
+
+::
+
+  run          from_ns     to_ns    top_mw  tiles_mw  cells_mw   sram_mw  saif_pct
+  workload      924.46   4873.90     80.83    129.59    210.42    106.06     100.0
+  virus         524.62   4604.62    111.89    212.22    324.10    106.06     100.0
+  ratio 1.540 against at least 1.3 (parasitics: top SPEF, tile SPEF)
+  PASS
+
+The top's cells draw 4.0 mW more under the virus than in release 1.0,
+most of it in the input FIFO's entry registers, their hold padding and
+the port buffers at the west edge (record 'Top layout to GDS', section
+15.5). ``ir-tiles`` in the same checkout gave worst ``u_tile_6`` on VDD,
+1.792% at the top plus 0.318% in the tile, 2.111% (2.638% at 1.25 times),
+and the top's own worst 1.792% on VDD and 1.722% on VSS, PASS.
+
 2. IR drop at each tile instance
 ================================
 

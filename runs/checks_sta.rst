@@ -69,8 +69,42 @@ sessions are independent, and ``make -j4 flat-timing`` runs four at once.
 3. Results
 ==========
 
-3.0 Release 1.1 candidate (commit 730e3e1)
-------------------------------------------
+3.0 Release 1.1 (commit 5910898) and its candidate (commit 730e3e1)
+--------------------------------------------------------------------
+
+``make signoff`` in a clean checkout of commit 5910898 ran the own checks
+four at a time after both levels' whole sign-off runs had passed (record
+'Sign-off runs', section 6), on the flow's final netlists and SPEF of both
+levels in that checkout. Every mode and corner meets, and the target
+exited 0.
+
+::
+
+  setup/func/SS             1.2          0.0          0  ok
+  hold/func/SS             24.7          0.0          0  ok
+  setup/func/FF           127.8          0.0          0  ok
+  hold/func/FF              9.0          0.0          0  ok
+  setup/capture/SS          1.2          0.0          0  ok
+  setup/mbist/SS            1.2          0.0          0  ok
+  setup/shift/SS          101.8          0.0          0  ok
+  hold/shift/FF            10.3          0.0          0  ok
+
+  Worst setup paths, slack ps
+     1.2  s_axis_row_tdata[390] -> u_input_port.entry[969]$_DFFE_PP_/D
+     3.1  s_axis_row_tdata[114] -> u_input_port.entry[114]$_DFFE_PP_/D
+  Worst setup paths across a tile edge, slack ps
+     4.0  u_reorder.res_credit[4]$_DFF_P_/QN -> u_tile_4/res_credit_q$_SDFF_PP0_/D
+
+The worst path across a tile edge runs from the reorder banks' credit to
+``u_tile_4`` (+4.0 ps; the next +27.1 ps). The clock check read 495.5 to
+546.4 ps at SS (mean 506.3 ps), a skew of 51.0 ps, with the tiles' flops
+1.3 ps after the top's on average; the latest flop is
+``u_crossbar.half_data[1][0][71]``, one of five crossbar read registers
+that the repair stage clocks through a buffer of their own.
+
+The candidate's run, below, read 2 ps more setup on the row stream, where
+28 entry registers had clock buffers of their own that the sign-off
+command's port register skew then failed.
 
 ``make signoff`` in a clean checkout of commit 730e3e1 ran the own checks
 four at a time after both levels' whole sign-off runs (record 'Sign-off
@@ -93,9 +127,7 @@ stream pins to entry registers (+3.2 ps, ``s_axis_row_tdata[111]`` to
 ``u_input_port.entry[690]``), and the worst across a tile edge keeps
 +27.8 ps. The clock check read 495.5 to 549.8 ps at SS (mean 506.4 ps),
 a skew of 54.4 ps, with the tiles' flops 0.9 ps after the top's on
-average. On the development build of commit 909429e, which gives no
-register behind a data input its own clock buffer, flat timing read
-+1.2 ps at SS in ``func``.
+average.
 
 3.1 Release 1.0 (commit 98f174b)
 --------------------------------

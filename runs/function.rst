@@ -238,7 +238,12 @@ visible at the ports, as listed below. In the clean-checkout run of
 commit 730e3e1 the top caught 27 of 30 mutants and 18 of 20 in control
 logic (2 more proved equivalent): the BIST compare of the even match bank
 stuck off now fails ``mbist``, and the survivors are numbers 2, 24, 25,
-101 and 103.
+101 and 103. The clean-checkout run of release 1.1 (commit 5910898) gave
+the same counts and the same surviving mutants, with the bank arbiter's
+numbered 102 as in release 1.0 (it was 103 in the candidate's draw, whose
+number 102 was a dispatcher mutant that ``batches`` caught). Its
+netlist simulation ran ``test=mbist`` with the fault in each of the 22
+SRAM models on the final netlist, and every one failed as expected.
 
 .. list-table::
    :header-rows: 1

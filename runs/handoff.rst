@@ -397,12 +397,39 @@ register tree came out deeper on this layout, and the repair stage
 balances the tiles' mean against the top's (record 'Top layout to GDS',
 section 15).
 
-9. Not checked
-==============
+9. Views of release 1.1 (commit 5910898)
+========================================
+
+``make handoff`` ran from 08:16 to 08:46 UTC on 2026-12-23 in the clean
+checkout of commit 5910898 whose ``make signoff`` is record 'Sign-off
+runs', section 6, beside that target's sign-off runs, from the final
+databases that the checkout had built, and exited 0. The manifest says
+"at commit 5910898, with changes" and names 27 files: as in section 8, the
+layout picture that the build writes into runs/ had changed in the
+working tree. The check's lines match those of section 7 (tile 334 signal
+pins, top 925, 1,068 top pin shapes against the GDS, every SDC with 0
+findings), and all three checks passed. The reference registers and their
+arrivals at SS, TT and FF are listed below.
+
+::
+
+  handoff_sdc: lpm_top func clk u_page_table.link[58]$_DFFE_PP_/CLK 505.4 361.9 280.6
+  handoff_sdc: lpm_top func tck u_tap.u_status_sync.meta[27]$_DFF_P_/CLK 232.3 172.1 136.8
+  handoff_sdc: lpm_tile func clk g_engine[1].u_engine.match_vector[50]$_DFF_P_/CLK 196.5 141.7 111.4
+
+The top's timing views give 468.7 to 541.1 ps from the ``clk`` pin
+(earliest and latest register, rising, at zero input slew) at SS, 339.5
+to 387.6 ps at TT and 261.7 to 302.2 ps at FF. Against the candidate of
+section 8, the latest register comes 3.8 ps earlier at SS and 1.3 ps at
+TT, since the entry registers no longer have clock buffers of their own;
+FF is unchanged, and so is the earliest register at SS.
+
+10. Not checked
+===============
 
 - The views of sections 1 to 6 were written from a build folder that
   started empty at commit 2632fbb and was brought to commit 0a24e7b stage
-  by stage; those of section 7 come from a clean checkout.
+  by stage; those of sections 7 to 9 come from clean checkouts.
 - LVS of the hand-off netlists against the GDS was not run, only their
   ports were compared.
 - The timing views were not timed at a chip against the flat block.

@@ -17,16 +17,16 @@ lpm_tile,wire_length_um,161585
 lpm_top,bench_stream_bpc,60.93
 lpm_top,bench_virus_end_ns,4604.62
 lpm_top,bench_virus_start_ns,524.62
-lpm_top,cell_area_um2,15520.2
+lpm_top,cell_area_um2,15666.7
 lpm_top,core_area_um2,56336.9
 lpm_top,die_area_um2,121133
 lpm_top,excepted_endpoints,756
 lpm_top,exceptions,11
-lpm_top,hold_slack_ns,0.00326
+lpm_top,hold_slack_ns,0.002863
 lpm_top,max_delays_ns,8.68
 lpm_top,period_ns,0.68
-lpm_top,power_mw,526.519
-lpm_top,setup_slack_ns,0.005659
+lpm_top,power_mw,530.277
+lpm_top,setup_slack_ns,0.005406
 lpm_top,synth_cells,80818
 lpm_top,timed_endpoints,170759
-lpm_top,wire_length_um,1.63095e+06
+lpm_top,wire_length_um,1.70305e+06

@@ -690,3 +690,162 @@ Every own check passed. The target took 141 minutes and ended with status
 2, because the top's sign-off run failed on ``ir`` and ``clocks``. The
 design is not signed off by this run.
 
+
+6. ``make signoff`` from a clean checkout of commit 5910898 (release 1.1)
+=========================================================================
+
+A clean clone of commit 5910898 with an empty build folder ran ``make
+signoff`` from 08:01 UTC on 2026-12-23, with ``make handoff`` beside it
+from 08:16 (record 'Hand-off views', section 9). Commit 5910898 holds the
+layout flow of commit 909429e, which keeps every register behind a data
+input on the tree's clock (record 'Top layout to GDS', section 15.5), and
+takes the pending rows of the top's VSS drop and port register skew off.
+It leaves only the project's own row ``flat_timing``, which this run
+closes.
+
+Both levels were rebuilt to GDS in about 15 minutes. The flow's final
+report reads +2.2 ps of setup at SS and +4.1 ps of hold at FF at the top,
+with 0 router violations; the final DEF of both levels equals that of the
+development build byte for byte.
+
+6.1 Tile
+--------
+
+``signoff run signoff/lpm_tile.toml --record`` gave SIGNOFF PASS with 27
+checks and the figures of release 1.0 (setup +13.665 ps, hold +7.91 ps,
+26.46 mW, IR 0.318% and 0.320%, 27 of 30 mutants and 20 of 20 in
+control); the tile is unchanged.
+
+6.2 Top
+-------
+
+``signoff run signoff/lpm_top.toml -j 8 --record`` ran for 66 minutes:
+
+::
+
+  PASS  ir           2 of 2 items passed, 1559 s
+  PASS  routing      6 of 6 items passed, 2144 s
+  PASS  drc          3 of 3 items passed, 3445 s
+        note: the deck ran on 250 of the die's 1247 windows; --seed draws others
+        note: 314220 markers lie in 17 rules that stock blocks break too, and are not judged
+  PASS  mutants      2 of 2 items passed, 3592 s
+  PASS  clocks       32 of 32 items passed, 3949 s
+  SIGNOFF PASS lpm_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its main figures are listed below, beside those of release 1.0 (section
+4) and of the candidate (section 5).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Candidate 730e3e1
+     - Release 1.1
+   * - Setup slack at SS
+     - +5.659 ps
+     - +5.79 ps
+     - +5.406 ps, ``s_axis_row_tdata[390]`` to ``u_input_port.entry[969]``
+   * - Hold slack at FF
+     - +3.26 ps
+     - +2.52 ps
+     - +2.863 ps, ``s_axis_row_tkeep[51]`` to ``u_input_port.entry[563]``
+   * - Static IR drop, VDD
+     - 1.790% at ``u_tile_6``
+     - 1.792% at ``u_tile_6``
+     - 1.7921% at ``u_tile_6`` (263.8, 38.5 um), 12.5 mV
+   * - Static IR drop, VSS
+     - 1.541% at ``u_tile_3``
+     - **1.8386%** at the west edge
+     - 1.722% at ``hold52290`` on the west edge (1.3, 128.0 um), 12.1 mV
+   * - Port register skew at SS
+     - pass
+     - **44.1 ps**, 28 of 1,971 over 34 ps
+     - 9.0 ps, none over
+   * - Clock latency and skew at SS, as the command's figures give them
+     - not recorded here
+     - not recorded here
+     - 501.9 ps, 48.9 ps (``clock_latency_ns``, ``clock_skew_ns``)
+   * - Power over the virus window
+     - 526.52 mW
+     - 530.41 mW
+     - 530.28 mW at TT, each tile counted with 26.46 mW
+   * - Cell area
+     - 15,520.2 um2
+     - 15,670.9 um2
+     - 15,666.7 um2 (110,058 placed cells)
+   * - Coverage
+     - 98.7% / 97.5%
+     - 98.7% / 97.5%
+     - 98.7% of lines, 97.5% of branches
+   * - Mutants
+     - 26 of 30, 18 of 20 in control
+     - 27 of 30, 18 of 20
+     - 27 of 30, 18 of 20 in control (2 proved equivalent); survivors
+       24, 25 (all), 101 and 102 (control), and 2 in the tile's draw
+   * - Netlist simulation
+     - 24 of 24
+     - 24 of 24
+     - 24 of 24 items, ``test=mbist`` with its fault runs among them
+
+The VDD drop stands 0.0079% (0.06 mV) inside the limit, at the same node
+as in release 1.0; the VSS drop 0.078% (0.55 mV) inside it, at the west
+edge. Both are the margins of a deterministic rebuild: the clean checkout
+wrote the development build's layout byte for byte. The sign-off
+command's ir group run alone on the development build (record 'Top
+layout to GDS', section 15.5) read 1.6447% and 1.7029%, because that
+build had no run of the tile and the command then counts each tile
+instance at 0 mW; the whole run's figures above are the ones that hold.
+
+The control draw's survivor in the bank arbiter (``'|grant'`` stuck at 0
+in ``u_crossbar.g_bank[2]``) is numbered 102 in this run and 103 in the
+candidate's, where number 102 was a dispatcher mutant that ``batches``
+caught; the draw holds the same mutants otherwise, and this record does
+not trace why the numbering moved.
+
+6.3 The project's own checks
+----------------------------
+
+The target then ran the project's own checks four at a time, each with
+its logs under the build folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``chains-check``
+     - pass (tile 11 chains of 434 to 435 flops, top 42 of 443 to 444,
+       130 ports)
+   * - ``tile-scan-shift``, ``top-scan-shift``
+     - pass, every chain
+   * - ``xcheck``
+     - pass
+   * - ``vt-check``
+     - pass, 0% SLVT (tile 26,264 cells, top 110,058, whole 320,170)
+   * - ``util-check``
+     - pass, tile 67.9% of the core, channels pass
+   * - ``flat-timing``
+     - pass in every mode and corner: setup +1.2 ps at SS in ``func``,
+       ``capture`` and ``mbist`` (``s_axis_row_tdata[390]`` to
+       ``u_input_port.entry[969]``; the next +3.1 ps), ``shift``
+       +101.8 ps; hold +9.0 ps at FF and +24.7 ps at SS; across a tile
+       edge +4.0 ps setup and +57.3 ps hold
+   * - ``clock-check``
+     - pass, 546.4 ps at most from the ``clk`` pin at SS (mean 506.3 ps),
+       skew 51.0 ps; the tiles' flops 1.3 ps after the top's on average
+   * - ``ir-tiles``
+     - pass, worst ``u_tile_6`` on VDD, 1.792% at the top plus 0.318% in
+       the tile, 2.111% (2.638% at 1.25 times)
+   * - ``virus-ratio``
+     - pass, ratio 1.540 (cells 324.10 mW under the virus, 210.42 mW under
+       the workload, at TT with both SPEF; the SRAMs' 106.06 mW is an
+       estimate)
+
+Every own check passed, and the target exited with status 0 after 121
+minutes (08:01 to 10:02 UTC). Both levels have SIGNOFF PASS and every
+own check passes in one ``make signoff`` from a clean checkout: commit
+5910898 is release 1.1, and the design is signed off by the
+specification's definition. ``runs/signoff.csv`` holds the figures that
+this run recorded, and ``runs/lpm_top_routed.png`` the routed top that the
+flow's picture step drew in its checkout.

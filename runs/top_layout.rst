@@ -1012,6 +1012,61 @@ run's checkout, is ``runs/lpm_top_routed_730e3e1.png``. The entry columns
 are too narrow to stand out at that scale; ``runs/lpm_top_routed.png``
 stays the picture of release 1.0.
 
+15.5 Port registers on the tree's clock
+---------------------------------------
+
+The whole run of commit 730e3e1 failed the sign-off command's port
+register skew (44.1 ps against 34 ps at SS) on 28 entry registers that the
+repair stage had given a clock buffer of their own, and its VSS drop
+(1.8386%, at ``clk_port_skew69025`` on the west edge). Commit 909429e
+gives no such buffer to a register whose D input has a path from a data
+input port (any input but ``scan_*``, ``test_mode``, ``tap_*`` and
+``rst_n``); registers behind the tiles' outputs keep theirs. Commit
+d3e6a1f before it mends the stage where an own buffer went in on a leaf
+net that an earlier one had been taken off (a trial layout had stopped
+there) and rebuilds the layout of commit 730e3e1 byte for byte.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Commit 730e3e1 (clean checkout)
+     - Commit 909429e (development build)
+   * - Flow's final report, setup at SS / hold at FF
+     - +3.9 ps / +4.7 ps
+     - +2.2 ps / +4.1 ps
+   * - Flat timing, setup at SS in ``func``
+     - +3.2 ps
+     - +1.2 ps, ``s_axis_row_tdata[390]`` to ``entry[969]``; the next
+       +3.1 ps
+   * - Port register skew at SS (sign-off command, clocks group)
+     - 44.1 ps, 28 of 1,971 over 34 ps
+     - 9.0 ps, none over
+   * - Static IR drop (sign-off command, whole run)
+     - VDD 1.792%, VSS 1.8386%
+     - VDD 1.7921% at ``u_tile_6`` (263.8, 38.5 um), VSS 1.722% at
+       ``hold52290`` (1.3, 128.0 um), in the clean checkout of commit
+       5910898
+
+The entry registers now meet setup without their own clock buffers, at
+the cost of 2 ps of flat margin. The VSS drop is still highest at the
+west edge, 0.55 mV inside the limit. The sign-off command's ir group run
+alone on the development build read 1.6447% on VDD and 1.7029% on VSS,
+because that build folder held no run of the tile and the command then
+counts each tile instance at 0 mW; only the whole run's figures hold. In
+that group run the VSS drop reached 10.5 to 11.9 mV over x 0 to 10 um and
+y 100 to 135 um. Cells in x 0 to 25 um and y 95 to 145 um draw 6.8 mW at
+the virus (2.8 mW in release 1.0), beside the two offset SRAMs' 14.2 mW.
+On the layout of commit 730e3e1, a what-if of the VSS drop with M8, M9
+and the vias above M7 made ideal read 5.8 mV at the worst point against
+12.9 mV, so about 7 mV of it is the mesh between the bumps of the rail (the checkerboard puts a VDD bump at (25, 125) um and the
+nearest VSS bumps 50 um away), and the rest is local, from the cells at
+the edge to the first VSS strap on M7 at x 8.1 um. The mesh is at the
+kit's widest straps and least spacing (2 um at 1 um), so more margin would
+need further M7 straps at the west end or fewer cells there; neither was
+tried. The layout of commit 909429e is the one of release 1.1 (record
+'Sign-off runs', section 6).
+
 16. Not checked or failed
 =========================
 
@@ -1031,9 +1086,12 @@ rest was not traced. Some input paths still keep 20 ps and more of hold
 at FF with their padding, where a sibling entry on the same pin sets the
 hold that a shared buffer must keep.
 
-The layout of section 15 was judged for IR drop and clocks only by the
-whole sign-off run of commit 730e3e1 (record 'Sign-off runs', section 5),
-which found 1.8386% on VSS at the west edge and 44.1 ps of port register
-skew. The layout of commit 909429e, which takes the own clock buffers off
-the port registers, has had the sign-off command's slack group alone, and
-no IR or clocks check.
+The layout of commit 730e3e1 failed IR drop on VSS (1.8386%) and the
+port register skew (44.1 ps) in its whole sign-off run (record 'Sign-off
+runs', section 5). The layout of commit 909429e passes both in the
+whole run of release 1.1 (section 15.5), with 0.55 mV of VSS drop to spare
+at the west edge and 0.06 mV of VDD drop at ``u_tile_6``; neither margin
+was widened. The what-if of the mesh's share in section 15.5 ran OpenROAD's drop
+analysis on the final database of commit 730e3e1 with that sign-off
+run's instance powers and bump points and lowered layer resistances; it
+is a probe, not a check, and no other variant of the grid was analysed.

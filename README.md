@@ -14,48 +14,42 @@ is placed 8 times as `u_tile_0` to `u_tile_7`.
 
 ## Status
 
-Release 1.0 (commit 98f174b) is the design's signed-off release: one `make
-signoff` from a clean checkout of it gave SIGNOFF PASS for the tile
-`lpm_tile` (27 checks) and the top `lpm_top` (29 checks, the tile's run
-read by its `levels` check), at the power virus, with IR drop, timing at
-every corner and mode, LVS, equivalence, netlist simulation (MBIST through
-the TAP among it), coverage and mutants passing. The sign-off command's DRC
-deck ran on a fifth of the top's windows (250 of 1,247), and the markers of
-the 17 rules that stock blocks break too (314,265 in the run of commit
-4cc01e2) are not judged; the rest of the die has the router's own check,
-0 violations. One own check failed in release 1.0: flat timing, -12.6 ps at
-SS on 563 row stream input paths.
+Release 1.1 (commit 5910898) is the design's signed-off release: one `make
+signoff` from a clean checkout of it, with an empty build folder, gave
+SIGNOFF PASS for the tile `lpm_tile` (27 checks) and the top `lpm_top` (29
+checks, the tile's run read by its `levels` check), at the power virus,
+with IR drop, timing at every corner and mode, LVS, equivalence, netlist
+simulation (MBIST through the TAP among it), coverage and mutants passing,
+and every one of the project's own checks passed in the same run, flat
+timing across the hierarchy among them. The design is therefore signed
+off by the specification's definition. The sign-off command's DRC deck
+ran on a fifth of the top's windows (250 of 1,247), and the markers of the
+17 rules that stock blocks break too (314,220 in that run) are not judged;
+the rest of the die has the router's own check, 0 violations.
 
-Release 1.1 is **not made**. Its candidate, commit 730e3e1, places the
-input FIFO's entries beside their pins and balances the mean clock arrival
-of the tiles' and the top's flops as the flat clock check measures it
-(runs/ record 'Top layout to GDS', section 15). Its clean-checkout `make
-signoff` gave SIGNOFF PASS for `lpm_tile` and SIGNOFF FAIL for `lpm_top` on
-two checks that release 1.0 passed: IR drop on VSS, 1.8386% against 1.8% at
-the west edge beside the row stream pins, and the skew of the port
-registers, 44.1 ps against 34 ps at SS, on 28 entry registers that the
-repair stage had given clock buffers of their own. Every other sign-off
-check passed (setup +5.79 ps, hold +2.52 ps), and so did every own check,
-flat timing among them (+3.2 ps at SS). Commit 909429e keeps the port registers on the tree's clock (the
-sign-off command's slack group alone passes on its layout; its clocks group
-had not finished when this was written), and the IR drop at the west edge
-is open (section Closed and open).
+Release 1.0 (commit 98f174b) had SIGNOFF PASS at both levels but missed
+flat timing by -12.6 ps at SS on 563 row stream input paths. Release 1.1
+places the input FIFO's entry registers beside their pins, spreads the row
+stream pins over the spine's height, balances the mean clock arrival of
+the tiles' and the top's flops, and keeps every register behind a data
+input on the tree's clock (runs/ record 'Top layout to GDS', sections 15
+and 15.5). The RTL is unchanged.
 
-The table gives release 1.0's figures from its clean-checkout run (runs/
-record 'Sign-off runs', section 4) unless a row names another run, with
-the candidate's beside them where they differ (section 5 of that record).
-Records of the runs that decided something are in [runs/](runs/).
-Figures that rest on the kit's typical-only SRAM views are estimates:
-setup and hold of paths to and from the SRAMs (timed with 10% derating
-each way), MBIST at speed, and the SRAMs' share of power.
+The table gives release 1.1's figures from its clean-checkout run (runs/
+record 'Sign-off runs', section 6) unless a row names another run, with
+release 1.0's beside them where they differ. Records of the runs that
+decided something are in [runs/](runs/). Figures that rest on the kit's
+typical-only SRAM views are estimates: setup and hold of paths to and from
+the SRAMs (timed with 10% derating each way), MBIST at speed, and the
+SRAMs' share of power.
 
 | Target (the specification's) | Value | Measured | Status |
 |---|---|---|---|
-| Cells, all levels | about 292,000 placed | 318,268 (tile 26,264 placed eight times, top 108,156 of its own; tap and fill cells left out, `make vt-check`) at `ENGINES` = 8; candidate 320,232 (top 110,120) | nearest value of `ENGINES` |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +13.7 ps, hold +7.9 ps | met |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; candidate 1.1 SIGNOFF FAIL on `ir` and `clocks` (27 passed) | met in release 1.0 |
-| Top setup after routing | met | +5.66 ps at SS in func, capture and mbist at sign-off; +0.1 ps at the flow's final report; candidate +5.79 ps and +3.9 ps | met |
-| Top hold at FF | met | +3.26 ps at FF in every mode at sign-off; +6.3 ps at the flow's final report; candidate +2.52 ps and +4.7 ps | met |
+| Cells, all levels | about 292,000 placed | 320,170 (tile 26,264 placed eight times, top 110,058 of its own; tap and fill cells left out, `make vt-check`) at `ENGINES` = 8; release 1.0 318,268 | nearest value of `ENGINES` |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +13.7 ps, hold +7.9 ps (unchanged since release 1.0) | met |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | met |
+| Top setup after routing | met | +5.406 ps at SS in func, capture and mbist at sign-off; +2.2 ps at the flow's final report; release 1.0 +5.66 ps | met |
+| Top hold at FF | met | +2.863 ps at FF in every mode at sign-off; +4.1 ps at the flow's final report; release 1.0 +3.26 ps | met |
 | Router violations | 0 | tile 0, top 0 | met |
 | Throughput (`bench_stream_bpc`) | 32 B/cycle at 8 engines | 60.93 B/cycle (`+test=workload`) | met |
 | Refill round trip | at most 12 cycles, built as exactly 12 | exactly 12 uncontended in every run (RTL assertions) | met in simulation |
@@ -63,20 +57,20 @@ each way), MBIST at speed, and the SRAMs' share of power.
 | Tile outline | square to 1.2:1 | core 1.20:1, long side along the spine | met |
 | Channels between tiles | at most 12 um | 11.958 um, top die 429.732 x 281.880 um (121,133 um2 of at most 121,134) | met |
 | Routing layers | tile M6, top M7, supply M9 | tile M2 to M6; top M2 to M7, grid to M9 | met |
-| Insertion delay, skew | 650 ps, 120 ps | 479.3 ps at most (mean 455.1 ps), skew 44.9 ps, from the `clk` pin to every flop at SS, tiles included (`make clock-check`); candidate 549.8 ps (mean 506.4 ps), skew 54.4 ps | met |
+| Insertion delay, skew | 650 ps, 120 ps | 546.4 ps at most (mean 506.3 ps), skew 51.0 ps, from the `clk` pin to every flop at SS, tiles included (`make clock-check`); the tiles' flops 1.3 ps after the top's on average; release 1.0 479.3 ps and 44.9 ps | met |
 | SLVT share | at most 28% | 0% (RVT and LVT cells only), `make vt-check` | met |
 | Scan chains | at most 500 flops, balanced | tile 11 of 434/435, top 42 of 443/444, 130 ports; shift passes on every chain | met |
-| Static IR drop at power virus | tile 0.6%, top 1.8% | tile 0.318% (VDD) and 0.320% (VSS); top 1.790% (VDD, at `u_tile_6`'s supply node) and 1.541% (VSS, at `u_tile_3`'s), from the bumps; candidate 1.792% (VDD) and **1.839%** (VSS, at the west edge) | met in release 1.0, open in the candidate |
-| IR drop at each tile instance | 2.4% (3% at 1.25 times) | worst `u_tile_6` 2.108% on VDD (2.636% at 1.25 times), `make ir-tiles`; candidate 2.111% | met |
-| Power-virus ratio | at least 1.3 | 1.531 (`make virus-ratio` on the final netlists: 320.11 mW of cells under the virus against 209.11 mW under the workload); candidate 1.540 | met |
-| Power at the virus | reported | top 526.52 mW at TT, each tile counted with 26.46 mW (candidate 530.41 mW); the SRAMs' share is an estimate | reported |
+| Static IR drop at power virus | tile 0.6%, top 1.8% | tile 0.318% (VDD) and 0.320% (VSS); top 1.7921% (VDD, at `u_tile_6`'s supply node) and 1.722% (VSS, at the west edge beside the row stream pins), from the bumps; release 1.0 1.790% and 1.541% | met, with 0.06 mV to spare on VDD |
+| IR drop at each tile instance | 2.4% (3% at 1.25 times) | worst `u_tile_6` 2.111% on VDD (2.638% at 1.25 times), `make ir-tiles` | met |
+| Power-virus ratio | at least 1.3 | 1.540 (`make virus-ratio` on the final netlists: 324.10 mW of cells under the virus against 210.42 mW under the workload); release 1.0 1.531 | met |
+| Power at the virus | reported | top 530.28 mW at TT, each tile counted with 26.46 mW (release 1.0 526.52 mW); the SRAMs' share is an estimate | reported |
 | Coverage | 90% of lines and branches | tile 100% and 100%; top 98.7% and 97.5% | met |
-| Mutants | 26 of 30, 14 of 20 in control | tile and top pass their bars (top 26 of 30, 18 of 20 in control; candidate 27 of 30, the BIST compare now caught), survivors listed in runs/ record 'Testbench, mutants and equivalence' | met |
-| MBIST and TAP on the final netlist | pass | the sign-off command's netlist simulation, 24 of 24 items, `test=mbist` (MBIST through the TAP) on the final netlist among them | met |
+| Mutants | 26 of 30, 14 of 20 in control | tile 27 of 30 and 20 of 20; top 27 of 30 and 18 of 20 in control (2 proved equivalent), the BIST compare now caught; survivors listed in runs/ record 'Testbench, mutants and equivalence' | met |
+| MBIST and TAP on the final netlist | pass | the sign-off command's netlist simulation, 24 of 24 items, `test=mbist` (MBIST through the TAP, with its fault runs) on the final netlist among them | met |
+| MBIST fault detection | each SRAM's own fail bit | the `mbist` run puts a stuck data bit in each of the 22 SRAM models in turn (stuck at 0 and at 1) and reads that memory's fail bit alone, then a clean test; passes on the RTL and on the final netlist | met |
 | Four-state reset | no unknown control output | pass (`make xcheck`) | met |
-| Port register skew | 34 ps (the sign-off command's bar) | release 1.0 pass; candidate **44.1 ps** at SS on 28 entry registers with own clock buffers; commit 909429e gives no register behind a data input its own clock buffer, not yet judged by the command | met in release 1.0, open in the candidate |
-| MBIST fault detection | each SRAM's own fail bit | the `mbist` run puts a stuck data bit in each of the 22 SRAM models in turn (stuck at 0 and at 1) and reads that memory's fail bit alone, then a clean test; passes on the RTL (21 s for all twelve runs) | met (RTL) |
-| Flat timing across the hierarchy | met | release 1.0: setup -12.6 ps at SS on 563 row-stream input paths; candidate 1.1: +3.2 ps at SS, hold +5.9 ps at FF, paths across tile edges +27.8 ps, every mode and corner (`make flat-timing`) | met in the candidate; row listed until a whole run passes |
+| Port register skew | 34 ps (the sign-off command's bar) | 9.0 ps at SS, none of 1,971 port registers over | met |
+| Flat timing across the hierarchy | met | setup +1.2 ps at SS in func, capture and mbist (`s_axis_row_tdata[390]` to `u_input_port.entry[969]`), hold +9.0 ps at FF, +4.0 ps across tile edges, every mode and corner (`make flat-timing`); release 1.0 -12.6 ps at SS on 563 row stream paths | met |
 
 ## RTL freeze
 
@@ -102,41 +96,37 @@ model, with coverage and mutants above their bars, and MBIST seen to fail
 on a stuck bit in each SRAM; the power virus at the full input rate;
 constraints of every mode; both levels through scan stitching, clock
 tree, routing, a repair stage on the routed top, and GDS; the whole
-sign-off of both levels (SIGNOFF PASS) from a clean checkout of release
-1.0; the hand-off views (`make handoff`); the project's own checks of the
-table above.
+sign-off of both levels (SIGNOFF PASS) and every own check from one clean
+checkout of release 1.1; the hand-off views (`make handoff`).
 
-Flat timing across the hierarchy, open in release 1.0 at -12.6 ps, met in
-every mode and corner in the candidate's clean-checkout run (setup +3.2 ps
-at SS, hold +5.9 ps at FF). The input FIFO's entry registers had stood up
-to 137 um from their pins behind two weak buffers; they now stand within
-16 um of them, the row stream pins are spread evenly over the spine's
-height, and the repair stage takes off hold padding that the row stream
-paths did not need. The repair stage measures the mean clock arrival of the
-tiles' and the top's flops as the flat clock check does, from a figure
-that the tile's abstract step writes, and balances the two means (0.9 ps
-apart, against 17.4 ps in release 1.0), with no offset from one layout.
-It also reads its routed result and repairs again until setup keeps half
-its aim (runs/ record 'Top layout to GDS', section 15). The pending row
-`flat_timing` stays until one whole run passes.
+Flat timing across the hierarchy, open in release 1.0 at -12.6 ps, is
+closed. The input FIFO's entry registers had stood up to 137 um from their
+pins behind two weak buffers; they now stand within 16 um of them, the
+row stream pins are spread evenly over the spine's height, and the repair
+stage takes off hold padding that the row stream paths did not need. The
+repair stage measures the mean clock arrival of the tiles' and the top's
+flops as the flat clock check does, from a figure that the tile's abstract
+step writes, and balances the two means (1.3 ps apart, against 17.4 ps in
+release 1.0), with no offset from one layout. It reads its routed result
+and repairs again until setup keeps half its aim, and it gives a clock
+buffer of its own to no register behind a data input (runs/ record 'Top
+layout to GDS', sections 15 and 15.5).
 
-Open (listed in `signoff/pending` with their figures):
+Open: nothing; the pending list `signoff/pending` has no row left and is removed. Weaknesses that stand in
+release 1.1, each within its limit:
 
-- Static IR drop on VSS at the top (`lpm_top:ir:drop/VSS`): 1.8386%
-  against 1.8% in the candidate's run, at the west edge beside the row
-  stream pins (x 1 to 20 um, y 100 to 140 um), outside the first column of
-  bumps. The entry registers, their hold padding and the port buffers now
-  stand there instead of spread over the first 120 um. The grid there is
-  the mesh at the kit's widest straps, so the next attempt moves the entry
-  columns east towards the bumps or thins the hold padding, and then needs
-  a whole run. VDD reads 1.792%.
-- Skew of the port registers (`lpm_top:clocks:port_skew/*/SS/clk`): 44.1 ps
-  against 34 ps at SS in the candidate's run, on 28 entry registers to
-  which the repair stage gave a clock buffer of their own. From commit
-  909429e the stage leaves every register behind a data input on the
-  tree's clock; on its rebuilt layout the flow reads +2.2 ps of setup and
-  +4.1 ps of hold, flat timing +1.2 ps at SS in `func`, and the sign-off
-  command's slack group alone passes. Closing the row needs a whole run.
+- The top's static IR drop on VDD is 1.7921% against 1.8% (0.06 mV to
+  spare, at `u_tile_6`'s supply node, as in release 1.0), and on VSS
+  1.722% at the west edge, where the entry registers stand half way
+  between two VSS bumps. The mesh is at the kit's widest straps and least
+  spacing; further M7 straps at the west end were not tried.
+- Flat timing keeps +1.2 ps of setup on one row stream path, the next
+  +3.1 ps; the flow's final report reads +2.2 ps. Flat timing reads the
+  row stream's input paths about 3 ps tighter than the flow's report, of
+  which the means explain 0.6 ps.
+- Both hold at FF (+2.863 ps at sign-off) and the margins above repeat
+  only because a rebuild writes the same layout byte for byte; any change
+  to the layout needs a whole run.
 
 The top's setup slack, open until commit 98f174b at -0.87 ps on two
 paths out of `u_tile_0`, closed on a fourth attempt: the repair stage
@@ -147,26 +137,34 @@ layout to GDS', section 13).
 
 ## Release
 
-**Release 1.0** is commit 98f174b, the signed-off release. From a clean
-clone of it with an empty build folder, `make signoff` (from 18:34 UTC on
-2026-12-22) rebuilt both levels to GDS, gave SIGNOFF PASS for `lpm_tile`
-and for `lpm_top`, and ran the project's own checks, of which all passed
-but `flat-timing`. `make handoff` in the same checkout wrote and checked
-the hand-off views (27 files, manifest at 98f174b). Records: runs/
-'Sign-off runs', section 4, and 'Hand-off views', section 7. It stays
-buildable from its own commit.
+**Release 1.1** is commit 5910898, the signed-off release. From a clean
+clone of it with an empty build folder, `make signoff` (from 08:01 UTC on
+2026-12-23, 121 minutes) rebuilt both levels to GDS, gave SIGNOFF PASS for
+`lpm_tile` and for `lpm_top`, ran the project's own checks, all of which
+passed, and exited 0. `make handoff` in the same checkout wrote and
+checked the hand-off views (27 files, manifest at 5910898). Records:
+runs/ 'Sign-off runs', section 6, and 'Hand-off views', section 9. The
+layout picture above and `runs/signoff.csv` come from that run.
 
-**Release 1.1 is not made.** Its candidate, commit 730e3e1, ran `make
-signoff` from a clean clone with an empty build folder from 04:22 UTC on
-2026-12-23: SIGNOFF PASS for `lpm_tile` (27 checks), SIGNOFF FAIL for
-`lpm_top` on `ir` and `clocks` (27 checks passed), and every own check
-passed, so the target exited with status 2 on the top's run alone (141
-minutes). `make handoff` in the same checkout passed (27 files). The
-design is therefore not signed off by the specification's definition
-beyond release 1.0. Records: runs/ 'Sign-off runs', section 5, and
-'Hand-off views', section 8. Commit d3e6a1f rebuilds the candidate's
-layout byte for byte; commit 909429e changes the repair stage as above
-and has had no whole run.
+Changed since release 1.0, and why: the flat timing miss of release 1.0
+was traced to the entry registers' distance from their pins and to the
+reference of the port budgets (runs/ record 'Top layout to GDS', section
+15.1). The row stream pins, the entry registers' placement, the repair
+stage (hold padding taken off input paths, rounds on routed wires, means
+balanced by measurement) and the tile's abstract step (its mean clock
+offset) changed; the RTL, the outline, the constraints and the grid did
+not. MBIST gained its fault runs, and the documents mark the figures that
+rest on the typical-only SRAM views as estimates. The candidate commit
+730e3e1 failed the top's IR drop on VSS (1.8386%) and port register skew
+(44.1 ps) on entry registers with clock buffers of their own; commit
+909429e took those buffers off (runs/ 'Sign-off runs', section 5).
+
+**Release 1.0** is commit 98f174b. From a clean clone of it, `make
+signoff` (from 18:34 UTC on 2026-12-22) gave SIGNOFF PASS for both levels
+and every own check but `flat-timing`; `make handoff` passed (27 files).
+Records: runs/ 'Sign-off runs', section 4, and 'Hand-off views', section
+7. It stays buildable from its own commit, and the flow of either release
+reads nothing outside the repository but the tools and the ASAP7 kit.
 
 ## Building and testing
 
@@ -225,7 +223,7 @@ the flow, their versions and which one runs each step are listed in
 | `constraints/` | SDC by level and mode |
 | `flow/` | floorplan, power grid, pins, scan, clock trunk, routing hooks and make files |
 | `tools/` | tool settings and scripts |
-| `signoff/`, `designs/` | sign-off configurations, locked limits, pending list |
+| `signoff/`, `designs/` | sign-off configurations, locked limits, the pending list when a row is open |
 | `scripts/` | CI, the project's own checks, lint waivers, design JSON writer |
 | `runs/` | run records, sign-off figures and layout pictures |
 
