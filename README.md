@@ -112,8 +112,8 @@ and repairs again until setup keeps half its aim, and it gives a clock
 buffer of its own to no register behind a data input (runs/ record 'Top
 layout to GDS', sections 15 and 15.5).
 
-Open: nothing; the pending list `signoff/pending` has no row left and is removed. Weaknesses that stand in
-release 1.1, each within its limit:
+Open: nothing; the pending list `signoff/pending` has no row left and
+is removed. Weaknesses that stand in release 1.1, each within its limit:
 
 - The top's static IR drop on VDD is 1.7921% against 1.8% (0.06 mV to
   spare, at `u_tile_6`'s supply node, as in release 1.0), and on VSS
@@ -124,9 +124,9 @@ release 1.1, each within its limit:
   +3.1 ps; the flow's final report reads +2.2 ps. Flat timing reads the
   row stream's input paths about 3 ps tighter than the flow's report, of
   which the means explain 0.6 ps.
-- Both hold at FF (+2.863 ps at sign-off) and the margins above repeat
-  only because a rebuild writes the same layout byte for byte; any change
-  to the layout needs a whole run.
+- Hold at FF keeps +2.863 ps at sign-off. These thin margins repeat
+  because a rebuild from the release commit writes the same layout byte
+  for byte; any change to the layout needs a whole run.
 
 The top's setup slack, open until commit 98f174b at -0.87 ps on two
 paths out of `u_tile_0`, closed on a fourth attempt: the repair stage
