@@ -569,9 +569,15 @@ The figures are those of release 1.1 (ratio 1.540; release 1.0 read
 the kit's typical-only SRAM views and is an estimate.
 
 The top's whole sign-off run of release 1.1 measured 530.28 mW at TT over
-the virus window (526.52 mW in release 1.0), the tiles included, and its IR analysis draws that power. For the IR analysis
-each 256x128 SRAM counts 5 mW, each 256x64 3 mW and each 64x64 2.5 mW,
-96 mW for all 22.
+the virus window (526.52 mW in release 1.0), the tiles included, and its
+IR analysis draws that power. The specification counts each 256x128 SRAM
+at 5 mW, each 256x64 at 3 mW and each 64x64 at 2.5 mW for IR, 96 mW for
+all 22. The sign-off command adds these figures to the power that the
+SRAMs' typical Liberty views give over the window, so its analysis of
+release 1.1 draws 204.0 mW for the 22 SRAMs (7.09 mW for each 256x64,
+9.19 to 9.26 mW for each 256x128, 10.56 mW for each 64x64). Every current
+into the grid is then at least the specification's, so the drops of
+section 8.3 are no lower than the specification's count would give.
 
 8.3 IR drop
 -----------
