@@ -102,6 +102,7 @@ set_propagated_clock [all_clocks]
 # Extraction refuses a layout with shorts, and global-route estimates then
 # stand in.
 proc read_wires {} {
+  set ::wires_extracted 0
   if {[catch {extract_parasitics -ext_model_file $::env(RCX_RULES)} message]} {
     puts "ECO: no extraction ($message), global-route estimates"
     estimate_parasitics -global_routing
@@ -109,6 +110,18 @@ proc read_wires {} {
   }
   foreach corner $::env(CORNERS) {
     write_spef $::env(RESULTS_DIR)/5_4_eco_$corner.spef
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_$corner.spef
+  }
+  set ::wires_extracted 1
+}
+
+# The wires as last read, after a step that estimated them
+proc read_wires_again {} {
+  if {!$::wires_extracted} {
+    estimate_parasitics -global_routing
+    return
+  }
+  foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_$corner.spef
   }
 }
@@ -252,9 +265,7 @@ if {abs($gap) > $::env(TOP_ECO_BALANCE_LIMIT)} {
   estimate_parasitics -placement
   puts [format "ECO: %.1f ps expected from the sum, %.1f ps on estimated wires together" \
     $best_gap [expr {$gap + [tile_gap $register_pins $tile_pins] - $estimated}]]
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_$corner.spef
-  }
+  read_wires_again
   read_sdc $::env(TOP_SDC)
   set_propagated_clock [all_clocks]
 }
