@@ -12,7 +12,7 @@ include scripts/checks_scan.mk
 include scripts/checks_sta.mk
 include scripts/checks_power.mk
 
-.PHONY: all lint bench designs model-check ci signoff clean
+.PHONY: all lint bench bench-probes designs model-check ci signoff clean
 
 all: tile-place top-place
 
@@ -25,6 +25,7 @@ BENCH_FILES := model/lpm_like_pkg.sv model/lpm_model_pkg.sv tb/lpm_tb_pkg.sv tb/
 SRAM_MODELS := $(sort $(wildcard tb/models/*.v))
 CELL_MODELS := $(KIT_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 BENCH_RUNS  := workload virus patterns batches errors backpressure offsets longrows reset mbist random dispatch
+PROBE_RUNS  := tile_load crossing
 
 lint:
 	verilator --lint-only -Wall -Wno-UNUSEDPARAM -Wno-SPECIFYIGN -Wno-DECLFILENAME -Wno-TIMESCALEMOD \
@@ -37,12 +38,34 @@ build/bench/lpm_tb: $(RTL_FILES) $(SRAM_MODELS) $(BENCH_FILES) $(wildcard tb/*.s
 	  $(RTL_FILES) $(SRAM_MODELS) $(CELL_MODELS) $(BENCH_FILES) > build/bench/build.log 2>&1 \
 	  || (tail -30 build/bench/build.log; false)
 
-bench: build/bench/lpm_tb
+# The probe runs watch the tile ports and model the MBIST status
+# synchronizer by name (tb/lpm_bench_probes.svh), so they are built apart,
+# run on the RTL alone, and are not among the sign-off command's runs.
+build/bench/lpm_tb_probes: $(RTL_FILES) $(SRAM_MODELS) $(BENCH_FILES) $(wildcard tb/*.svh model/*.svh)
+	mkdir -p build/bench
+	verilator --binary --timing -j 8 -Wno-fatal -Wno-lint -Wno-style -Irtl/common -Itb -Imodel \
+	  +define+LPM_BENCH_PROBES --top-module lpm_tb --Mdir build/bench/probes_obj -o ../lpm_tb_probes \
+	  $(RTL_FILES) $(SRAM_MODELS) $(CELL_MODELS) $(BENCH_FILES) > build/bench/probes_build.log 2>&1 \
+	  || (tail -30 build/bench/probes_build.log; false)
+
+bench: build/bench/lpm_tb build/bench/lpm_tb_probes
 	for run in $(BENCH_RUNS); do \
 	  build/bench/lpm_tb +test=$$run +period_ns=0.68 > build/bench/$$run.log 2>&1 & \
+	done; \
+	for run in $(PROBE_RUNS); do \
+	  build/bench/lpm_tb_probes +test=$$run +period_ns=0.68 > build/bench/$$run.log 2>&1 & \
 	done; wait; \
-	status=0; for run in $(BENCH_RUNS); do \
+	status=0; for run in $(BENCH_RUNS) $(PROBE_RUNS); do \
 	  if [ "$$(tail -n 1 build/bench/$$run.log)" = "BENCH PASS" ] || grep -q "^BENCH PASS" build/bench/$$run.log; then \
+	    echo "$$run: pass"; else echo "$$run: FAIL"; status=1; fi; \
+	done; exit $$status
+
+bench-probes: build/bench/lpm_tb_probes
+	for run in $(PROBE_RUNS); do \
+	  build/bench/lpm_tb_probes +test=$$run +period_ns=0.68 > build/bench/$$run.log 2>&1 & \
+	done; wait; \
+	status=0; for run in $(PROBE_RUNS); do \
+	  if grep -q "^BENCH PASS" build/bench/$$run.log && ! grep -q "BENCH FAIL" build/bench/$$run.log; then \
 	    echo "$$run: pass"; else echo "$$run: FAIL"; status=1; fi; \
 	done; exit $$status
 

@@ -58,6 +58,7 @@ done
 
 step lint make lint
 step model-check make model-check
+background bench-probes make bench-probes
 
 # ---------------------------------------------------------------------------
 # Tile: layout to GDS, views, checks
@@ -99,7 +100,7 @@ step util-check make util-check
 
 wait
 for name in equiv-tile tile-scan-shift equiv-top top-scan-shift xcheck \
-            tile-early top-early lpm_tile.function lpm_top.function; do
+            tile-early top-early lpm_tile.function lpm_top.function bench-probes; do
   collect "$name"
 done
 

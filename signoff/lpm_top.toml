@@ -139,7 +139,7 @@ to_ns   = "virus_end_ns"
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_mbist.mbist_ack", "u_mbist.mbist_done", "u_mbist.mbist_fail", "u_pattern_dist.cfg_error", "u_tap.mbist_start_req", "u_writer.err_flags"]
-reason = "each bit passes a two-flop synchronizer (lpm_sync); the flags only rise until rst_n, and the start request is held until its acknowledge returns"
+reason = "each bit passes a two-flop synchronizer (lpm_sync). The error flags only rise until rst_n. The start request is held until its acknowledge returns, and the acknowledge until the request falls. mbist_done falls when a request is taken and rises when its test ends; mbist_fail clears at the grant, at least two clk cycles after done falls, and is steady from the end of the test, at least 11 clk cycles before done rises, until the next grant. The tck side loads its copy of the fail bits one tck edge after the synchronized done rises and holds it while its copy of done is 1, so a capture with done 1 reads the fail bits of the test that set done"
 
 [[crossing]]
 scheme = "reset"

@@ -79,6 +79,12 @@ module lpm_tap_driver (
     tap_trst_n = 1'b1;
   endtask
 
+  // At once, for a request withdrawn inside its handshake
+  task automatic trst_assert_now();
+    tap_tms    = 1'b0;
+    tap_trst_n = 1'b0;
+  endtask
+
   // Five TMS highs reach Test-Logic-Reset from any state
   task automatic reset_by_tms();
     bit tdo;

@@ -1585,6 +1585,7 @@ module lpm_tb;
     logic [63:0] value;
     logic [23:0] status;
     logic [3:0]  captured;
+    int          holds;
 
     cycle_limit = 100000;
 
@@ -1684,6 +1685,7 @@ module lpm_tb;
     send_batch(batch);
     cycles(8);
     reset_release();
+    holds = test_holds;
     send_like("%m_b%", 1'b1);
     batch = random_batch(150, 0, 40);
     send_batch(batch);
@@ -1692,6 +1694,8 @@ module lpm_tb;
     tap.read_register(tap.IR_MBIST_STATUS, 24, value);
     if (value[0] !== 1'b0)
       fail($sformatf("mbist: MBIST_STATUS %06h after rst_n abandoned a test, expected done 0", value[23:0]));
+    if (test_holds != holds)
+      fail("mbist: the test abandoned by rst_n ran again");
 
     // A whole test again, then traffic
     mbist_start();
@@ -1702,6 +1706,11 @@ module lpm_tb;
       send_batch(batch);
     end
     wait_idle();
+
+    // Requests during a test, behind an open batch and against the resets
+    mbist_request_during_test();
+    mbist_request_behind_batch();
+    mbist_request_resets();
 
     // A stuck bit in each SRAM in turn
     test_mbist_faults();
@@ -1778,6 +1787,251 @@ module lpm_tb;
     end
     wait_idle();
   endtask
+
+  // -------------------------------------------------------------------------
+  // MBIST requests: during a test, behind an open batch, and against
+  // tap_trst_n and rst_n
+  // -------------------------------------------------------------------------
+  // A hold of the input as long as a March C- run can only be a test
+  longint  hold_run      = 0;
+  int      test_holds    = 0;
+  realtime clk_rise_time = 0.0;
+
+  always @(posedge clk) begin
+    clk_rise_time = $realtime;
+    if (!rst_n || s_axis_row_tready) begin
+      hold_run = 0;
+    end else begin
+      hold_run++;
+      if (hold_run == MARCH_CYCLES)
+        test_holds++;
+    end
+  end
+
+  // With MBIST_STATUS already selected
+  task automatic mbist_read(output logic [23:0] status);
+    logic [63:0] value;
+    tap.shift_dr(24, '0, value);
+    status = value[23:0];
+  endtask
+
+  // Status read for the given number of cycles, which must not change
+  task automatic mbist_stays(logic [23:0] expected, longint span, string when);
+    logic [23:0] status;
+    longint      deadline;
+    deadline = cycle + span;
+    tap.load_ir(tap.IR_MBIST_STATUS);
+    while (cycle < deadline) begin
+      mbist_read(status);
+      if (status !== expected) begin
+        fail($sformatf("MBIST %s: status %06h, expected %06h to stay", when, status, expected));
+        return;
+      end
+      tap.idle(20);
+    end
+  endtask
+
+  // Three rows of 40 bytes: one offsets beat with TLAST, then two byte beats
+  function automatic lpm_items_t short_batch_items();
+    lpm_batch batch;
+    batch = random_batch(3, 40, 40);
+    return serialize_offsets_first(batch);
+  endfunction
+
+  task automatic send_offsets_beat(lpm_items_t items);
+    longint count;
+    count = beats_taken + 1;
+    send('{items[0]});
+    wait_taken(count);
+  endtask
+
+  // A second request about 470 cycles into a test is ignored
+  task automatic mbist_request_during_test();
+    logic [23:0] status;
+    longint      started;
+    int          holds;
+    int          failed;
+
+    cycle_limit = cycle + 40000;
+    failed      = failures;
+    holds       = test_holds;
+    mbist_start();
+    for (int i = 0; i < 400 && hold_run == 0; i++)
+      @(posedge clk);
+    if (hold_run == 0) begin
+      fail("MBIST: input not held within 400 cycles of MBIST_START with no traffic");
+      return;
+    end
+    started = cycle;
+    while (hold_run > 0 && hold_run < 470)
+      @(posedge clk);
+    mbist_start();
+    if (hold_run == 0)
+      fail("stimulus: the second MBIST_START came after the test had ended");
+
+    // Reads start about 1,400 cycles apart and take 800, so done reads 1
+    // within two March C- runs of the start only if one test ran
+    mbist_wait(status, 40);
+    if (cycle - started > 2 * MARCH_CYCLES)
+      fail($sformatf("MBIST: done read 1 only %0d cycles after the test began, after a second request during it",
+                     cycle - started));
+    mbist_check(status, "with a second request during the test");
+    mbist_stays(24'h000001, MARCH_CYCLES + SWEEP_CYCLES + 400, "after a second request during the test");
+    if (test_holds != holds + 1)
+      fail($sformatf("MBIST: %0d input holds as long as a test after two requests in one test, expected 1",
+                     test_holds - holds));
+    else if (failures == failed)
+      $display("TAP: MBIST request during a test ignored, one input hold, done stayed 1");
+  endtask
+
+  // Done reads 0 from the request on, while the test waits for the open
+  // batch, so polling for done can't return the last test's result
+  task automatic mbist_request_behind_batch();
+    lpm_items_t  items;
+    logic [23:0] status;
+    int          holds;
+    int          failed;
+
+    cycle_limit = cycle + 40000;
+    failed      = failures;
+    mbist_start();
+    mbist_wait(status, 40);
+    mbist_check(status, "before a request behind an open batch");
+
+    items = short_batch_items();
+    send_offsets_beat(items);
+    holds = test_holds;
+    mbist_start();
+    tap.load_ir(tap.IR_MBIST_STATUS);
+    for (int i = 0; i < 4; i++) begin
+      mbist_read(status);
+      if (status[0] !== 1'b0) begin
+        fail($sformatf("MBIST: status %06h read after MBIST_START while the test waits for an open batch, expected done 0",
+                       status));
+        break;
+      end
+      tap.idle(20);
+    end
+    if (test_holds != holds || hold_run != 0)
+      fail("MBIST: the test held the input before the open batch had ended");
+
+    // Bytes released: the batch ends and drains, then the test runs
+    items.pop_front();
+    send(items);
+    mbist_wait(status, 40);
+    mbist_check(status, "behind an open batch");
+    wait_idle();
+    if (test_holds != holds + 1)
+      fail($sformatf("MBIST: %0d input holds for a request behind an open batch, expected 1", test_holds - holds));
+    else if (failures == failed)
+      $display("TAP: MBIST done read 0 from the request until the test behind an open batch had run");
+  endtask
+
+  // tap_trst_n keeps the MBIST status. A request that tap_trst_n withdraws
+  // before any clk edge leaves it as it was, and one for which done has
+  // fallen still runs. rst_n abandons a requested test, and a request made
+  // while rst_n is low runs once after the release.
+  task automatic mbist_request_resets();
+    lpm_items_t  items;
+    logic [23:0] previous;
+    logic [23:0] status;
+    realtime     rise;
+    longint      deadline;
+    int          holds;
+
+    cycle_limit = cycle + 60000;
+
+    // Withdrawn half way from Update-DR to the next clk edge
+    tap.load_ir(tap.IR_MBIST_STATUS);
+    mbist_read(previous);
+    holds = test_holds;
+    mbist_start();
+    rise = clk_rise_time;
+    #((rise + period - $realtime) / 2.0);
+    tap.trst_assert_now();
+    if (clk_rise_time != rise)
+      fail("stimulus: a clk edge came between Update-DR and tap_trst_n");
+    tap.idle(2);
+    tap.trst_release();
+    cycles(300);
+    tap.load_ir(tap.IR_MBIST_STATUS);
+    mbist_read(status);
+    if (status !== previous || test_holds != holds || hold_run != 0)
+      fail($sformatf("MBIST: status %06h and %0d input holds after tap_trst_n withdrew a request, expected %06h and none",
+                     status, test_holds - holds, previous));
+    else
+      $display("TAP: MBIST request withdrawn by tap_trst_n left the status at %06h", status);
+
+    // Taken behind an open batch, then tap_trst_n
+    items = short_batch_items();
+    send_offsets_beat(items);
+    holds = test_holds;
+    mbist_start();
+    tap.load_ir(tap.IR_MBIST_STATUS);
+    mbist_read(previous);
+    tap.trst_assert();
+    tap.idle(2);
+    tap.trst_release();
+    tap.load_ir(tap.IR_MBIST_STATUS);
+    mbist_read(status);
+    if (previous[0] !== 1'b0 || status[0] !== 1'b0)
+      fail($sformatf("MBIST: status %06h before and %06h after tap_trst_n with a request waiting, expected done 0 in both",
+                     previous, status));
+    items.pop_front();
+    send(items);
+    mbist_wait(status, 40);
+    mbist_check(status, "requested before tap_trst_n");
+    wait_idle();
+    if (test_holds != holds + 1)
+      fail($sformatf("MBIST: %0d input holds for a request kept over tap_trst_n, expected 1", test_holds - holds));
+
+    // Requested behind an open batch, then rst_n: abandoned and not
+    // restarted, so the input resumes after the sweep and done reads 0
+    items = short_batch_items();
+    send_offsets_beat(items);
+    mbist_start();
+    tap.load_ir(tap.IR_MBIST_STATUS);
+    mbist_read(previous);
+    reset_assert();
+    cycles(12);
+    reset_release();
+    holds = test_holds;
+    cycles(1000);
+    mbist_read(status);
+    if (previous[0] !== 1'b0 || status[0] !== 1'b0 || test_holds != holds || hold_run != 0)
+      fail($sformatf("MBIST: status %06h before and %06h after rst_n with a test requested, %0d input holds, expected done 0 and none",
+                     previous, status, test_holds - holds));
+    else
+      $display("TAP: MBIST test requested when rst_n fell was abandoned, done %0d", status[0]);
+
+    // Requested while rst_n is low: taken at the release and run
+    reset_assert();
+    holds = test_holds;
+    mbist_start();
+    reset_release();
+    tap.load_ir(tap.IR_MBIST_STATUS);
+    status   = '0;
+    deadline = cycle + 2 * (MARCH_CYCLES + 600);
+    while (cycle < deadline && !status[0]) begin
+      mbist_read(status);
+      if (!status[0])
+        tap.idle(20);
+    end
+    if (!status[0]) begin
+      fail($sformatf("MBIST: done still 0 %0d cycles after the release, with a request made while rst_n was low",
+                     2 * (MARCH_CYCLES + 600)));
+    end else begin
+      mbist_check(status, "requested while rst_n was low");
+      mbist_stays(24'h000001, MARCH_CYCLES + SWEEP_CYCLES + 400, "after a request made while rst_n was low");
+      if (test_holds != holds + 1)
+        fail($sformatf("MBIST: %0d input holds for a request made while rst_n was low, expected 1", test_holds - holds));
+    end
+  endtask
+
+
+`ifdef LPM_BENCH_PROBES
+`include "lpm_bench_probes.svh"
+`endif
 
   // -------------------------------------------------------------------------
   // random: mixed traffic and errors from +seed
@@ -1977,6 +2231,10 @@ module lpm_tb;
     void'($value$plusargs("lone_bytes=%d", lone_bytes));
     void'($value$plusargs("lone_gap=%d", lone_gap));
     void'($value$plusargs("group_turns=%d", group_turns));
+`ifdef LPM_BENCH_PROBES
+    void'($value$plusargs("tile_row_bytes=%d", tile_row_bytes));
+    void'($value$plusargs("tile_spaced_rows=%d", tile_spaced_rows));
+`endif
 
     random = new(longint'(seed) * 1000 + longint'(test_name.len()) * 7 + longint'(test_name[0]));
     rowgen = new(random);
@@ -2045,6 +2303,10 @@ module lpm_tb;
       "mbist_faults": test_mbist_faults();
       "random":       test_random();
       "dispatch":     test_dispatch();
+`ifdef LPM_BENCH_PROBES
+      "tile_load":    test_tile_load();
+      "crossing":     test_crossing();
+`endif
       default:        fatal({"unknown test ", test_name});
     endcase
 

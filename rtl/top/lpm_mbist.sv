@@ -80,14 +80,18 @@ module lpm_mbist #(
     end
   end
 
+  // A request is pending for one cycle, from the rise of the synchronized
+  // request to the acknowledge. IDLE takes it; in any other state it is
+  // acknowledged all the same and so dropped. The test starts at the grant.
   assign start_pending = start_sync & ~mbist_ack;
-  assign start         = (state == REQUEST) & grant_q & start_pending;
+  assign start         = (state == REQUEST) & grant_q;
 
-  // The acknowledge follows the request alone and ignores rst, so a reset
-  // during a run can't start the test a second time while the TAP still
-  // holds its request.
+  // The acknowledge follows the request and is held while rst is high and
+  // no request was acknowledged, so a request made during rst is taken
+  // after its release, and one taken before rst is not taken again while
+  // the TAP still holds it.
   always_ff @(posedge clk) begin
-    mbist_ack <= start_sync & (mbist_ack | start);
+    mbist_ack <= start_sync & (mbist_ack | ~rst);
   end
 
   // March C- elements: up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0
@@ -142,22 +146,21 @@ module lpm_mbist #(
     end else begin
       dp_clear <= 1'b0;
       case (state)
+        // Done falls as the request is taken; the fail bits clear at the
+        // grant, at least two cycles later.
         IDLE: begin
           if (start_pending) begin
             state         <= REQUEST;
             mbist_request <= 1'b1;
+            mbist_done    <= 1'b0;
           end
         end
 
         REQUEST: begin
-          if (!start_pending) begin
-            state         <= IDLE;
-            mbist_request <= 1'b0;
-          end else if (grant_q) begin
+          if (grant_q) begin
             state         <= RUN;
             mbist_request <= 1'b0;
             mbist_active  <= 1'b1;
-            mbist_done    <= 1'b0;
             element       <= '0;
             step          <= 1'b0;
             address       <= '0;

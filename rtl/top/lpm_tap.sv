@@ -72,6 +72,21 @@ module lpm_tap
     .q   ({err_sync, fail_sync, done_sync, ack_sync})
   );
 
+  // MBIST status as captured. The fail bits are loaded one tck edge after
+  // the synchronized done rises and held while this copy of done is 1, so a
+  // capture with done 1 reads the fail bits of the test that set it, also
+  // when the next request clears them soon after done falls. Neither
+  // register is reset: tap_trst_n keeps the MBIST status.
+  logic              status_done;
+  logic [SRAMS-1:0]  status_fail;
+
+  always_ff @(posedge tap_tck) begin
+    status_done <= done_sync;
+    if (!status_done) begin
+      status_fail <= fail_sync;
+    end
+  end
+
   // Controller
   always_comb begin
     case (state)
@@ -132,7 +147,7 @@ module lpm_tap
         dr_capture[0] = mbist_start_req;
       end
       IR_MBIST_STATUS: begin
-        dr_capture[SRAMS+1:0] = {fail_sync, |fail_sync, done_sync};
+        dr_capture[SRAMS+1:0] = {status_fail, |status_fail, status_done};
         dr_msb                = 5'(SRAMS + 1);
       end
       IR_ERR_STATUS: begin
