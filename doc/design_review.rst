@@ -8,7 +8,8 @@ Tewkesbury-LPM Design Review
 The architecture was reviewed before design work by working concrete cases
 through it, recomputing its budgets and looking for faults that a case can
 show. Thirteen findings (DR-1 to DR-13) came from the first review and six
-cases (R2-1 to R2-6) from a second one. Every fix below is part of the design
+cases (R2-1 to R2-6) from a second one. R3-1 to R3-4 are faults of the RTL
+and their repairs. Every fix below is part of the design
 and of the Tewkesbury-LPM Specification. The testbench runs are named by their
 ``+test`` argument.
 
@@ -181,6 +182,38 @@ and of the Tewkesbury-LPM Specification. The testbench runs are named by their
        with bytes dropped through TLAST, and a row still short at TLAST is an
        error row.
      - ``errors``
+   * - R3-1
+     - A start request sent while a test ran was held until that test ended
+       and then started a second test, which held the input for another
+       2,649 cycles.
+     - Serious, holds the input
+     - The clk side acknowledges every request as it arrives and drops it
+       in any state but idle.
+     - ``mbist``
+   * - R3-2
+     - A start request that waited for an open batch to end left done at 1,
+       so the MBIST procedure read the previous test's result as its own.
+     - Serious, wrong results
+     - Done falls when the clk side takes the request.
+     - ``mbist``
+   * - R3-3
+     - A capture of MBIST_STATUS could pair the previous test's done with
+       fail bits already cleared for the next test, because each bit
+       crossed into tck on its own.
+     - Serious, wrong results
+     - The fail bits are cleared at the grant, at least two clk cycles after
+       done falls, and the TAP holds its copy of the fail bits while its
+       done is 1.
+     - ``crossing``, a probe run with a model of the synchronizer
+   * - R3-4
+     - After a descriptor was written to one engine, the tile's load tree
+       left out that engine's group of four for two cycles, and counted an
+       engine written two cycles earlier at its stale queued bytes, so rows
+       queued on busy engines while others were idle.
+     - Serious, misses throughput
+     - Each group keeps its best and second engine, and the engines written
+       in the last three cycles are left out of the choice and the report.
+     - ``tile_load``, a probe run at the tile ports
 
 2. Open Items
 =============

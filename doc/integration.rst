@@ -431,12 +431,12 @@ of each reset applied alone is listed below.
      - lost
      - kept, traffic carries on
    * - Pattern
-     - no segments, every row matches
+     - no segments, every row but an error row matches
      - kept
    * - Error flags, MBIST status
      - cleared
      - kept
-   * - MBIST test running
+   * - MBIST test requested or running
      - abandoned
      - carries on
    * - TAP state and instruction
@@ -456,13 +456,12 @@ datapath reset directly.
 6.2 First access
 ----------------
 
-After ``rst_n`` rises, ``s_axis_row_tready`` stays low through the
-synchronizer and the 64-cycle sweep of the reorder banks. The source must
-wait for ``s_axis_row_tready`` and must not count cycles. The first beat
-must be an offsets beat or the first beat of a configuration packet,
-because no batch is open, and until a configuration packet is applied
-every row matches. The first bitmap word belongs to the first batch after
-the reset.
+After ``rst_n`` rises, ``s_axis_row_tready`` stays low through the synchronizer
+and the 64-cycle sweep of the reorder banks. The source must wait for
+``s_axis_row_tready`` and must not count cycles. The first beat must be an
+offsets beat or the first beat of a configuration packet, because no batch is
+open, and until a configuration packet is applied every row but an error row
+matches. The first bitmap word belongs to the first batch after the reset.
 
 After ``tap_trst_n`` rises, the TAP is in Test-Logic-Reset with IDCODE
 selected, and the first DR scan returns 0x1A5C0A01.
@@ -655,8 +654,10 @@ flop passes QN to the next one's input. The longest chain loads in
 9.2 MBIST through the TAP
 -------------------------
 
-The TAP follows IEEE 1149.1 with a 4-bit instruction register, shifted
-least significant bit first. Its instructions are listed below.
+The TAP controller, the 4-bit instruction register, IDCODE and BYPASS
+follow IEEE 1149.1, and registers shift least significant bit first. The
+block has no boundary-scan register, and SAMPLE/PRELOAD and EXTEST are not
+provided. The instructions are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -703,7 +704,8 @@ read in the steps below.
      - Test-Logic-Reset
    * - 2
      - IR scan 0010, DR scan of one bit, 1, through Update-DR
-     - The request crosses into ``clk`` by a four-phase handshake
+     - The request crosses into ``clk``, and done reads 0 from a few
+       ``clk`` cycles later until the test ends
    * - 3
      - IR scan 0011
      -
@@ -711,17 +713,19 @@ read in the steps below.
      - DR scans of 24 bits until bit 0 reads 1
      - The test waits for the open batch to end and the datapath to drain,
        runs 2,587 ``clk`` cycles (1.76 us), and ends with a datapath
-       clear and the 64-cycle sweep
+       clear and the 64-cycle sweep. A configuration packet whose first
+       beat has been taken holds the test as an open batch does.
    * - 5
      - Read bits 1 to 23 of the last scan
-     - Static from the done bit on, until the next start or ``rst_n``
+     - Held with done, so a scan with done 1 carries the fail bits of the
+       test that set it
 
 The test interlocks with traffic. Input is still taken until the open
 batch ends, and no new batch starts. Once every earlier row has retired
 and its bitmap word has been taken, ``s_axis_row_tready`` goes low for the
 test and the sweep that follows, and input then resumes with the pattern
 kept. No row is lost. A request while a test is requested or running is
-ignored, and ``rst_n`` abandons a running test.
+ignored, and ``rst_n`` abandons a test that is requested or running.
 
 10. Known Limitations and Open Items
 ====================================
@@ -762,8 +766,9 @@ are listed below; the pending list is empty.
        break too (314,220 in release 1.1's run) are not judged. The rest
        of the die has the router's own check, 0 violations.
    * - Empty pattern
-     - A pattern with no segments matches every row, so ``LIKE ''``, which
-       matches only rows of length 0, cannot be expressed.
+     - A pattern with no segments matches every row but an error row, so
+       ``LIKE ''``, which matches only rows of length 0, cannot be
+       expressed.
    * - Timing views
      - They leave out path exceptions given with ``-through`` or ``-to``,
        so the paths between ``clk`` and ``tck`` read tighter in the views

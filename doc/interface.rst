@@ -7,8 +7,8 @@ Tewkesbury-LPM Interface Specification
 
 ``lpm_top`` takes rows and configuration packets on a 512-bit AXI4-Stream at
 the west edge and returns match bits on a 64-bit AXI4-Stream at the east edge.
-An IEEE 1149.1 TAP on the east edge starts the memory test and reads the
-status registers. Every port is listed below. Both streams carry no TID, TDEST
+A TAP on the east edge starts the memory test and reads the status
+registers. Every port is listed below. Both streams carry no TID, TDEST
 or TSTRB, and a transfer takes place at a rising edge of ``clk`` with TVALID
 and TREADY both high.
 
@@ -207,18 +207,19 @@ of the row buffer, so a partial last beat leaves the rest of its words unused.
 A batch opens with its first offsets beat. Its offsets beats and byte beats
 may interleave, and its rows follow these rules.
 
-* Offsets beats precede the bytes of the rows that they describe. The rows
-  whose offsets have been taken and whose bytes have not all been taken must
-  number 1,023 or fewer at every point of the stream.
-* Bytes that arrive ahead of their offsets within an open batch are kept and
-  give correct results.
+* Once the batch is open, its offsets beats may come before or after the
+  bytes of the rows that they describe. Bytes ahead of their offsets must fit
+  in the buffer beside the bytes of rows not yet finished.
+* The rows whose offsets have been taken and whose bytes have not all been
+  taken must number 1,023 or fewer at every point of the stream.
 * Full rate needs at least three byte beats after each offsets beat. Fewer
   give correct results at a lower rate.
 
 The batch ends when its last offsets beat (TLAST) has been taken and either
 its last byte beat (TLAST) has been taken or every end offset of the batch is
-0. Either TLAST may come first. Rows of the next batch are numbered from 0
-again, and their bitmap starts a new word.
+0. Either TLAST may come first. Bytes after the batch's last end offset, up to
+its byte TLAST, are ignored. Rows of the next batch are numbered from 0 again,
+and their bitmap starts a new word.
 
 2.5 Configuration packets
 -------------------------
@@ -271,9 +272,9 @@ bitmap word has been taken on ``m_axis_bm``. It is then checked and applied.
 Every row of a later batch is matched against the new pattern, by the rules of
 the Tewkesbury-LPM Specification, section 2.
 
-A pattern with no segments matches every row, whatever its anchors say. This
-is a known limitation: ``LIKE ''``, which matches only rows of length 0,
-cannot be expressed.
+A pattern with no segments matches every row but an error row, whatever its
+anchors say. This is a known limitation: ``LIKE ''``, which matches only rows
+of length 0, cannot be expressed.
 
 2.6 Errors
 ----------
@@ -323,13 +324,16 @@ are listed below. The flags are read through the TAP (section 5.4).
      - none
      - 5
 
+A long row sets flag 1 only, also when it ends beyond the delivered bytes.
+
 A configuration packet is broken off when its first beat is followed by any
 beat other than a configuration beat with TLAST. The first beat is then
 dropped, the previous pattern is kept and flag 4 is set. The beat that broke
 the packet off is taken as if no packet had begun, so an offsets beat opens
 a batch, a beat with TUSER 3 sets flag 0 and a configuration beat without
 TLAST begins a new packet. A configuration beat with TLAST that follows no
-first beat is a packet of one beat and is dropped with flag 4.
+first beat is a packet of one beat and is dropped with flag 4. A dropped
+offsets beat opens no batch.
 
 Bytes are dropped only to save buffer space, and a row's result does not
 depend on whether they were (Tewkesbury-LPM Specification, section 3.3). As
@@ -397,12 +401,13 @@ only 0x41 to 0x5A.
 5.1 Instructions
 ----------------
 
-The TAP follows IEEE 1149.1 with a 4-bit instruction register. Test-Logic-Reset
-is entered on ``tap_trst_n`` low or on five rising edges of ``tap_tck`` with
-``tap_tms`` high, and selects IDCODE. Capture-IR loads 0001. Registers shift
-least significant bit first, from ``tap_tdi`` toward ``tap_tdo``, and
-``tap_tdo`` carries data only in Shift-IR and Shift-DR. The instructions are
-listed below.
+The TAP controller, the 4-bit instruction register, IDCODE and BYPASS follow
+IEEE 1149.1. The block has no boundary-scan register, and SAMPLE/PRELOAD and
+EXTEST are not provided. Test-Logic-Reset is entered on ``tap_trst_n`` low or
+on five rising edges of ``tap_tck`` with ``tap_tms`` high, and selects
+IDCODE. Capture-IR loads 0001. Registers shift least significant bit first,
+from ``tap_tdi`` toward ``tap_tdo``, and ``tap_tdo`` carries data only in
+Shift-IR and Shift-DR. The instructions are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -423,7 +428,9 @@ listed below.
    * - 0010
      - MBIST_START
      - 1
-     - Captures 0. Update-DR with 1 requests a test, with 0 does nothing
+     - Captures 1 while an earlier request waits for the clk side's
+       acknowledgement, 0 otherwise. Update-DR with 1 requests a test, with 0
+       does nothing
    * - 0011
      - MBIST_STATUS
      - 24
@@ -441,10 +448,14 @@ listed below.
 ------------------
 
 A test is run by shifting 1 into MBIST_START and then reading MBIST_STATUS
-until its done bit is 1. The test starts only at a batch boundary once the
-datapath has drained (section 8), and its length is given in the
-Tewkesbury-LPM Specification, section 10.2. A request while a test is
-requested or running is ignored.
+until its done bit is 1. The clk side acknowledges the request a few cycles of
+``clk`` after Update-DR, and done is 0 from then until the test ends.
+MBIST_STATUS shows done three to four TCK edges after it changes, so every
+capture after the IR scan that selects MBIST_STATUS reads done 0 until the
+test has ended. A request while a test is requested or running is ignored.
+The test starts only at a batch boundary once the datapath has drained
+(section 8), and its length is given in the Tewkesbury-LPM Specification,
+section 10.2.
 
 5.3 MBIST_STATUS
 ----------------
@@ -459,7 +470,8 @@ while bit 0 reads 1.
    * - Bit
      - Meaning
    * - 0
-     - Done. 0 after ``rst_n`` and from the start of a test, 1 from its end
+     - Done. 0 after ``rst_n`` and from the moment the clk side takes a
+       start request, 1 from the end of that test
    * - 1
      - Any SRAM failed
    * - 2 to 17
@@ -470,7 +482,8 @@ while bit 0 reads 1.
      - Reorder bank failed: match even, valid even, match odd, valid odd
 
 Every fail bit is cleared when a test starts and is sticky until the next
-start or ``rst_n``.
+start or ``rst_n``. A capture with done 1 carries the fail bits of the test
+that set done.
 
 5.4 ERR_STATUS
 --------------
@@ -549,7 +562,7 @@ test, is listed below.
      - cleared
      - kept
      - new result
-   * - MBIST test running
+   * - MBIST test requested or running
      - abandoned
      - continues
      -
@@ -637,18 +650,24 @@ listed below. Where the order is free, the bitmap is the same either way.
        started. Beats of the next batch may enter the input queue and wait.
        Once every earlier row has retired and its word has been taken, the
        input is not ready, the test runs, the valid sweep follows and input
-       resumes. No row is lost. With no open batch the drain starts at once.
+       resumes. No row is lost. A configuration packet whose first beat has
+       been taken holds the test as an open batch does. With neither, the
+       drain starts at once.
    * - MBIST start and ``rst_n``
-     - A running test is abandoned and not restarted. A start request not
-       yet acknowledged when ``rst_n`` falls may run once after the release
-       or be lost, and bit 0 of MBIST_STATUS shows which.
+     - A test that is requested or running when ``rst_n`` falls is
+       abandoned and not restarted, and done reads 0 after the reset. A
+       request that the clk side has not yet taken when ``rst_n`` falls, or
+       that is made while ``rst_n`` is low, is taken at the release and runs
+       after it.
    * - ``rst_n`` alone in mid-traffic
      - As section 7.1. The TAP keeps its state, and MBIST_STATUS and
        ERR_STATUS read 0 once the cleared values have passed the
        synchronizers.
    * - ``tap_trst_n`` alone in mid-traffic
-     - The TAP resets, and the streams and a running test carry on. A start
-       request still in its handshake may be taken or lost.
+     - The TAP resets and keeps the MBIST status, and the streams and a
+       requested or running test carry on. A start request that the clk side
+       has not yet taken may be taken or lost, and a lost one leaves
+       MBIST_STATUS as it was.
    * - Output held low past the reorder window
      - Dispatch stops at the window, the input stops when the buffer or the
        offset store fills, and every result is kept.
@@ -729,7 +748,8 @@ group.
    * - ``load_bytes``
      - out
      - 16
-     - Least queued bytes over engines with a free row slot, 0xFFFF if none
+     - Least queued bytes over engines with a free row slot, leaving out
+       those written in the last three cycles, 0xFFFF if none
    * - ``rdreq_valid``
      - out
      - 1
@@ -789,7 +809,8 @@ group.
    * - ``status_idle``
      - out
      - 1
-     - No descriptor, row, result or credit outstanding in the tile
+     - No descriptor, row or result in the tile, no ``disp_credit`` still to
+       send, and every ``rdreq_*`` and ``res_*`` credit returned
 
 The tile has 334 pins. Along the edge, west to east, they run ``scan_in``,
 ``test_mode`` and ``scan_en``, ``cfg_*``, ``disp_*``, ``load_bytes``, ``rst``,
@@ -863,10 +884,13 @@ set.
 9.4 Reset
 ---------
 
-During ``rst`` the tile ignores its inputs and holds ``disp_credit``,
-``rdreq_valid`` and ``res_valid`` at 0. From the first cycle after ``rst``
-falls it takes any input, its pattern has no segments, ``load_bytes`` is 0
-and ``status_idle`` is 1. The top sends no descriptor before rows arrive,
-which is at least 64 cycles after reset because of the valid sweep, so a
-small difference between the reset release of the tiles and of the top's
-units is harmless.
+The shell registers ``rst`` once before its logic, and the tile ignores its
+inputs while ``rst`` is high. ``disp_credit``, ``rdreq_valid`` and
+``res_valid`` can still be 1 after the first clock edge with ``rst`` high and
+are 0 from the second. After ``rst`` falls, inputs are taken from the first
+cycle and the pattern has no segments. ``status_idle`` reads 0 until the
+second edge and 1 from then on, and ``load_bytes`` reads 0xFFFF until the
+third edge and 0 from then on. ``rst`` is held high for at least 8 cycles.
+The top sends no descriptor before rows arrive, which is at least 64 cycles
+after reset because of the valid sweep, so a small difference between the
+reset release of the tiles and of the top's units is harmless.

@@ -46,6 +46,10 @@ used by the RTL, the constraints, the flow and the sign-off configuration.
      - ``+test=workload``, ``virus``, ``patterns``, ``batches``, ``errors``,
        ``backpressure``, ``offsets``, ``longrows``, ``reset``, ``mbist``,
        ``random``, ``dispatch``
+   * - Probe runs, on the RTL only
+     - ``+test=tile_load`` (load reports and row spread at the tile ports),
+       ``+test=crossing`` (MBIST_STATUS across grants, with a model of the
+       status synchronizer)
    * - Throughput figure
      - ``FIGURE stream_bpc N``, printed by ``+test=workload`` only
 
@@ -90,7 +94,7 @@ is the result of SQL LIKE. The following rows are resolved without an engine.
    * - Row
      - Result
      - Note
-   * - Any row, pattern with no segments
+   * - Any row but an error row, pattern with no segments
      - 1
      - a known limitation
    * - Length 0, pattern with one segment or more
@@ -102,8 +106,8 @@ is the result of SQL LIKE. The following rows are resolved without an engine.
 
 The error rows, the stream format and the limitation of a pattern with no
 segments are given in the Tewkesbury-LPM Interface Specification, section 2.
-After ``rst_n`` the pattern has no segments, so every row matches until a
-configuration packet is applied.
+After ``rst_n`` the pattern has no segments, so every row but an error row
+matches until a configuration packet is applied.
 
 2.3 Streams
 -----------
@@ -167,7 +171,7 @@ The units are listed below.
    * - MBIST and TAP
      - ``lpm_mbist``, ``lpm_tap``
      - top
-     - March C- on all 22 SRAMs, IEEE 1149.1 TAP
+     - March C- on all 22 SRAMs, test access port
    * - Matching engine
      - ``lpm_engine``
      - tile
@@ -240,10 +244,15 @@ free slot.
 A tile's load report shows a descriptor about 12 cycles after the top sent
 it, through the tile's input register, descriptor queue and engine, the two
 stages of its load tree and the top's load, sum, compare and choice
-registers. A tile reports a load of 0 while any of its engines is idle, and
-loads are compared in units of 16 bytes. Rows that become ready one at a
-time, 24 cycles or more apart, therefore each go to an engine with fewer
-than 16 bytes left, idle or about to be, while there is one.
+registers. Inside the tile, a two-stage tree over groups of four engines
+chooses the engine for each descriptor and gives ``load_bytes``. An engine
+written in the current cycle or either of the two before it is left out of
+both until its queued bytes show, and every other engine with a free slot
+stays in. A row therefore goes to an idle engine while one is idle outside
+those just written, and the tile then reports a load of 0. Loads are compared
+in units of 16 bytes. Rows that become ready one at a time, 24 cycles or more
+apart, each go to an engine with fewer than 16 bytes left, idle or about to
+be, while there is one.
 
 Rows that become ready together are sent faster than the reports follow.
 Ties go to the lower tile, so the first tiles are filled a few at a time,
@@ -268,7 +277,8 @@ about L + 60 cycles after its last beat.
    * - Rows
      - Bound
    * - A row that becomes ready 24 cycles or more after the row before it,
-       while an engine is idle
+       while an engine is idle, and that completes its bitmap word after
+       every earlier row has finished
      - Its bitmap word leaves within L + 100 cycles of its last beat
    * - A group of at most 64 rows whose bytes are in the buffer when their
        offsets beats arrive back to back
@@ -423,8 +433,8 @@ words pass through a 2-entry output queue.
 Each engine holds its current row and one queued descriptor (page, offset,
 length and tag). Its queued bytes are the bytes left in the current row plus
 the queued row's length, and the tile reports the least of these over its
-engines with a free slot. The pattern register in the tile shell is broadcast
-to every engine.
+engines with a free slot (section 3.3). The pattern register in the tile shell
+is broadcast to every engine.
 
 The engine consumes one byte a cycle from its word register. It sends a
 refill credit only while it is running and only when the bytes left in the
@@ -571,11 +581,21 @@ is 3% of each period and hold uncertainty 8 ps. Setup is checked at SS 0.63 V
 --------------------------
 
 Only the TAP and the tck side of its synchronizers run on ``tck``. The MBIST
-start request crosses into the clk domain by a four-phase handshake through
-``lpm_sync``. The clk side acknowledges a request when it takes it. MBIST
-results are read only after the synchronized done flag, because they are
-static from then on. Each error flag is synchronized into tck bit by bit, which
-is safe because every flag only rises until ``rst_n``.
+start request crosses into the clk domain through a two-flop synchronizer
+(``lpm_sync``) in a four-phase handshake. The clk side acknowledges every
+request a cycle after it arrives and takes it only when the controller is
+idle, so a request while a test is requested or running is dropped. Done
+falls when a request is taken. A request made while ``rst`` holds the clk side
+is acknowledged and taken at the release. A request once taken runs even if
+``tap_trst_n`` withdraws the TAP's request afterwards.
+
+Done and each fail bit pass a two-flop synchronizer into tck. The fail bits
+change only at a test start, at least two clk cycles after done falls, and
+during the test. The tck side holds its copy of the fail bits while its
+synchronized done is 1, so a capture with done 1 reads the bits of the test
+that set it. ``tap_trst_n`` does not reset these registers. Each error flag is
+synchronized into tck bit by bit, which is safe because every flag only rises
+until ``rst_n``.
 
 6.3 Resets
 ----------
@@ -594,7 +614,8 @@ reaches a stream pin only through a flop's set arc.
 
 A reset of clk alone clears the datapath, the pattern, the error flags and
 the MBIST engine, and leaves the TAP as it was. ``tap_trst_n`` alone resets
-the TAP and leaves traffic and a running MBIST test as they were. No port
+the TAP and leaves traffic, the MBIST status and a requested or running MBIST
+test as they were. No port
 accepts a transfer while the logic behind it is in reset, and after ``rst_n``
 the input stays not ready until the valid sweep has ended. The outcome of each
 reset at the ports is given in the Tewkesbury-LPM Interface Specification,
@@ -605,13 +626,15 @@ section 7.
 
 A start request from the TAP reaches the writer as a request, and input is
 still accepted. The writer stops at the next batch boundary and does not start
-a new batch. Once every earlier row has retired and its bitmap word has been
-taken, the writer grants the test, and a flag ``mbist_active`` in the clk
-domain is set. The input is not ready while it is set. At the end of the test
-a one-cycle datapath clear restarts the writer, offset store, page table,
-dispatcher, reorder and retirement as after a reset, keeping the pattern, the
-error flags and the MBIST results. The valid sweep follows, and input resumes.
-``rst_n`` also clears ``mbist_active`` and abandons a running test.
+a new batch. A configuration packet whose first beat has been taken holds the
+test as an open batch does. Once every earlier row has retired and its bitmap
+word has been taken, the writer grants the test, and a flag ``mbist_active`` in
+the clk domain is set. The input is not ready while it is set. At the end of
+the test a one-cycle datapath clear restarts the writer, offset store, page
+table, dispatcher, reorder and retirement as after a reset, keeping the
+pattern, the error flags and the MBIST results. The valid sweep follows, and
+input resumes. ``rst_n`` also clears ``mbist_active`` and abandons a test that
+is requested or running, without restarting it.
 
 7. Floorplan
 ============
@@ -833,10 +856,11 @@ Clock gates carry a test enable driven by ``scan_en``.
 
 The tck flops stay off the chains and out of the balance, because they carry
 test control while the chains shift and would lose bits clocked at another
-rate. They are the TAP's 46 flops, reset asynchronously by ``tap_trst_n``,
-and the 60 flops of its status synchronizer. The reset synchronizer's flops
-are set asynchronously by ``rst_n``, and ASAP7 has no scan flop with an
-asynchronous set or reset. ``+test=mbist`` and ``+test=reset`` cover the TAP.
+rate. They are the TAP's 46 flops, reset asynchronously by ``tap_trst_n``, the
+60 flops of its status synchronizer and the 23 that hold the MBIST status it
+captures. The reset synchronizer's flops are set asynchronously by ``rst_n``,
+and ASAP7 has no scan flop with an asynchronous set or reset. ``+test=mbist``
+and ``+test=reset`` cover the TAP.
 
 10.2 MBIST
 ----------
@@ -848,15 +872,18 @@ bit and check) reaches every wrapper, which registers it once, compares its
 own read data and returns a registered fail pulse. Each SRAM has a sticky
 fail bit. The test takes 2,587 cycles of clk (1.76 us), 10 operations on
 each of 256 addresses and a drain. It runs once the datapath has drained and
-before the valid sweep (section 6.4). The start and result interface is given
-in the Tewkesbury-LPM Interface Specification, section 5.
+before the valid sweep (section 6.4). ``s_axis_row_tready`` is low for 2,649
+cycles of ``clk`` for each test, the test and the valid sweep together. The
+start and result interface is given in the Tewkesbury-LPM Interface
+Specification, section 5.
 
 10.3 TAP
 --------
 
-The TAP is an IEEE 1149.1 controller on ``tap_tck`` with a 4-bit instruction
-register, IDCODE, BYPASS, MBIST start and status, and error status. Its
-registers are given in the Tewkesbury-LPM Interface Specification, section 5.
+The TAP runs on ``tap_tck`` with a 4-bit instruction register, IDCODE,
+BYPASS, MBIST start and status, and error status. Its registers, and the parts
+of IEEE 1149.1 that it follows, are given in the Tewkesbury-LPM Interface
+Specification, section 5.
 
 11. Derived Sizes and Margins
 =============================
@@ -1104,8 +1131,8 @@ The repair stage keeps these margins.
 
 Chain counts follow from the synthesized flop counts with a margin of 10%
 over 500 flops, as listed below (synthesis of each level, runs/ record
-'Synthesis'). The top's count leaves out the 112 flops that stay off the
-chains (the tck flops and the reset synchronizers), of 18,747 registers in
+'Synthesis'). The top's count leaves out the 135 flops that stay off the
+chains (the tck flops and the reset synchronizers), of 18,770 registers in
 all.
 
 .. list-table::
@@ -1118,9 +1145,9 @@ all.
      - Longest chain
      - Most flops for these chains
    * - Tile, ``ENGINES`` = 8
-     - 4,780
+     - 4,824
      - 11
-     - 435
+     - 439
      - 5,000
    * - Top
      - 18,635
