@@ -30,15 +30,19 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)
 # ---------------------------------------------------------------------------
 # Floorplan
 # ---------------------------------------------------------------------------
-# The core holds the final cells at 68%, 1.2:1 with its long side along
-# the spine. Their area is the synthesized one with scan flops, plus the 9%
-# that layout adds (buffer trees that synthesis leaves to layout, port
-# buffers, taps, the clock tree and hold buffers). With 5% the routed tile
-# came to 70.3%. Ports on M5 at the south edge, clear of the corners by
-# 2 um, in groups from west to east with clk at the middle.
+# The core was sized at RTL freeze to hold the final cells at 68%, 1.2:1
+# with its long side along the spine: the synthesized area with scan flops,
+# plus the 9% that layout adds (buffer trees that synthesis leaves to
+# layout, port buffers, taps, the clock tree and hold buffers). With 5% the
+# routed tile came to 70.3%. The outline of that sizing, 258 rows of 1,551
+# sites, is kept for later RTL, and the floorplan step reports the
+# utilization that the cells now give. Ports on M5 at the south edge, clear
+# of the corners by 2 um, in groups from west to east with clk at the middle.
 export TILE_UTILIZATION   = 68
 export TILE_LAYOUT_GROWTH = 9
 export TILE_ASPECT        = 1.2
+export TILE_ROWS          = 258
+export TILE_SITES         = 1551
 export TILE_MARGIN        = 1.08
 export TILE_PIN_LAYER     = M5
 export TILE_PIN_CORNER    = 2.0

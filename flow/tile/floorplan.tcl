@@ -33,11 +33,9 @@ foreach inst [$block getInsts] {
 # ---------------------------------------------------------------------------
 # Outline
 # ---------------------------------------------------------------------------
-# The core is sized for the utilization of the placed cells, its long side
-# along the spine (x), and rounded to whole rows and sites.
-set utilization [expr {$::env(TILE_UTILIZATION) / 100.0}]
+# The core keeps the rows and sites of the frozen outline, its long side
+# along the spine (x).
 set growth      [expr {1.0 + $::env(TILE_LAYOUT_GROWTH) / 100.0}]
-set aspect      $::env(TILE_ASPECT)
 set margin      $::env(TILE_MARGIN)
 foreach library [$db getLibs] {
     set site [$library findSite $::env(PLACE_SITE)]
@@ -48,18 +46,17 @@ foreach library [$db getLibs] {
 set site_width  [expr {double([$site getWidth]) / $dbu}]
 set row_height  [expr {double([$site getHeight]) / $dbu}]
 
-set core_area  [expr {$cell_area * $growth / $utilization}]
-set rows       [expr {round(sqrt($core_area / $aspect) / $row_height)}]
-set sites      [expr {round($core_area / ($rows * $row_height) / $site_width)}]
+set rows       $::env(TILE_ROWS)
+set sites      $::env(TILE_SITES)
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
 set die_width  [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 
-puts [format "Tile cells %.1f um2, core %.3f x %.3f um (%d rows, %d sites), die %.3f x %.3f um, utilization %.1f%% synthesized, %.1f%% placed" \
+puts [format "Tile cells %.1f um2, core %.3f x %.3f um (%d rows, %d sites), die %.3f x %.3f um, utilization %.1f%% synthesized, %.1f%% placed (planned %d%%)" \
     $cell_area $core_width $core_height $rows $sites $die_width $die_height \
     [expr {100.0 * $cell_area / ($core_width * $core_height)}] \
-    [expr {100.0 * $cell_area * $growth / ($core_width * $core_height)}]]
+    [expr {100.0 * $cell_area * $growth / ($core_width * $core_height)}] $::env(TILE_UTILIZATION)]
 
 initialize_floorplan -site $::env(PLACE_SITE) \
     -die_area  [list 0 0 $die_width $die_height] \
