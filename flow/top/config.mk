@@ -82,13 +82,6 @@ export IO_PLACER_V = M5
 # ---------------------------------------------------------------------------
 # Placement
 # ---------------------------------------------------------------------------
-# Cells in a bank channel reach the rest of the spine over the row banks,
-# where M6 is the only horizontal layer. At the platform's target density
-# of 60% the channel between banks 6 and 7 held 3,678 cells, global routing
-# kept 147 tracks of overflow along the banks' pin edges, and the detailed
-# router left 69 violations there. At 55% the overflow is 11 tracks.
-export PLACE_DENSITY = 0.55
-
 export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/place_repair.tcl
 
 # Input FIFO entries beside their pins, then scan chains stitched by
