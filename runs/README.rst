@@ -285,6 +285,24 @@ overflow and DRC are measured from the clock tree and routing on.
      - 31
      - 0
      - 15,667 (sign-off, standard cells)
+   * - Repaired RTL, derived tile outline, top density 55% (commit ddeeeed)
+     - Top layout to GDS, section 17
+     - GDS; tile sign-off fails die area only
+     - +1.5 (flow), flat -1.7
+     - 0
+     - +4.0 (flow)
+     - 11
+     - 0
+     - not recorded
+   * - Repaired RTL, frozen tile outline, top density 60% (commit ac3abc2)
+     - Top layout to GDS, section 17
+     - GDS; no sign-off
+     - -18.8 (flow)
+     - -2,382.5 (flow, both corners)
+     - +0.5 (flow)
+     - 162
+     - 0
+     - not recorded
 
 Figures of the flow are those of its final report, one corner a session,
 from commit 2632fbb on. Overflow is global routing's last pass.

@@ -682,3 +682,72 @@ the hold-off. ``make lint`` and all twelve testbench runs pass on the new
 RTL. The late ``rst_n`` of the copy also lets words out before the reset
 in some starts, and the copy's own checks report them. Those failures come
 from the copy and are not counted above.
+
+8. MBIST Start, Status Crossing and Load Tree Repairs
+====================================================
+
+Three faults at the ports of the two levels were repaired in the RTL of
+commits 6ec9bb0 and ddeeeed (Tewkesbury-LPM Specification, sections 3.3
+and 6.2). Each has a test that was run on the RTL before and after the
+repair. For the MBIST faults the earlier RTL was the current RTL with the
+earlier ``lpm_mbist.sv`` and ``lpm_tap.sv``, because the tile checks of
+the probe build stop every run of the fully earlier RTL first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Test
+     - Earlier RTL
+     - Repaired RTL
+   * - A start request during a test runs a second test
+     - ``mbist``: a request about 470 cycles into a test
+     - ``MBIST: 2 input holds as long as a test after two requests in one
+       test, expected 1``
+     - one hold, done stays 1
+   * - MBIST_STATUS reads the previous result while a request waits for an
+       open batch
+     - ``mbist``: one offsets beat of three rows, bytes held back, then
+       MBIST_START and MBIST_STATUS
+     - ``status 000001 read after MBIST_START while the test waits for an
+       open batch, expected done 0``
+     - done 0 until the test behind the batch has run
+   * - A capture pairs done 1 with fail bits of the next test
+     - ``crossing`` (probe build), 20 grants placed next to captures, with
+       bit 0 stuck at 0 in every SRAM
+     - 11 failures such as ``MBIST_STATUS read 42fc6f with done 1 across a
+       grant, expected ffffff``
+     - 21 reads with done 1, all ``ffffff``
+   * - The load tree drops a group for two cycles after a write
+     - ``tile_load`` (probe build), rows one at a time and ready together
+     - ``tile 0: load 2263 with 5 rows, fewer than 8 engines``, ``load
+       0xFFFF with 3 rows``, a 128-byte row taking 272 cycles against 219
+     - passes; 32 rows of 512 bytes ready together put 8 on tile 0, done
+       601 cycles after the first
+
+The ``mbist`` run also covers a request withdrawn by ``tap_trst_n`` before
+the clk side sees it (status unchanged), a request taken and then
+``tap_trst_n`` (the test runs), a test requested when ``rst_n`` falls
+(abandoned, not restarted) and a request made while ``rst_n`` is low (runs
+once after the release). It takes 9.8 s of CPU, against 8.7 s before.
+
+The probe runs are built apart (``make bench-probes``, also run in CI),
+because they read the tile ports and force the status synchronizer's first
+stage by name, which the sign-off command's bench rules do not allow and a
+netlist does not keep. The synchronizer model lets a bit whose input
+changed less than a clk period before a tck edge keep its old value at
+random, and the run fails unless at least 10 grants fell in that window.
+With seeds 2 and 3 the earlier RTL failed 9 and 4 times and the repaired
+RTL passed. The twelve runs of the sign-off command pass on the repaired
+RTL.
+
+Weaknesses: the probe runs cover the RTL only. ``tile_load`` counts a row
+from its descriptor to its result at the tile ports and allows 8 cycles
+for the report to follow, which is generous (the tile follows within 3),
+and its row-time bound of 1.5 times a lone row catches a row queued behind
+a busy engine but not one queued behind an engine about to finish. With
+128-byte rows ready together the top sends 10 rows to each of the first
+two tiles (13 on the earlier RTL), one more than the specification's
+"one row more than it has engines", which it states for 512-byte rows; no
+check was added for this. The check in ``mbist`` that done reads 1 within
+two March runs keeps about 300 cycles of margin on the repaired RTL.

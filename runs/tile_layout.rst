@@ -222,3 +222,45 @@ would read about 0.33%.
 The stage databases were timed in the flow's own sessions, and only the
 final one by sign-off. DRC and LVS of the GDS, equivalence by the sign-off
 command and the other groups were not run.
+
+7. Repaired load tree
+=====================
+
+The load tree of commit ddeeeed keeps each group's best and second engine
+from pairwise compares. Synthesis gave 23,886 cells and 4,824 registers,
+against 23,226 and 4,780, with the clock of 680 ps met by 3 ps in its
+estimate. The floorplan step had sized the core from the cell area, so
+the die grew to 86.454 x 72.360 um (6,255.8 um2), over the
+specification's 6,171 um2; from commit bbe202e the core keeps the frozen
+258 rows of 1,551 sites.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Derived outline
+     - Frozen outline
+   * - Core (um)
+     - 84.294 x 70.200
+     - 83.754 x 69.660
+   * - Placed utilization by the 9% estimate
+     - 68.0%
+     - 69.0%
+   * - Final report, setup / hold
+     - +8.2 ps / +8.6 ps
+     - +9.0 ps / +4.0 ps
+   * - Router violations
+     - 0
+     - 0
+   * - Mean register clock arrival from the clk pin at SS
+     - 151.6 ps
+     - 153.2 ps (165.3 ps before the repair)
+   * - Longest scan chain
+     - 439 flops (11 chains)
+     - 439 flops (11 chains)
+
+The whole sign-off run of the derived-outline tile, with the testbench of
+release 1.1, passed slack (setup +14.6 ps, hold +6.6 ps), IR drop, power
+(26.39 mW), bench, gatesim, coverage and mutants, and failed the goal on die area and the record of
+the synthesized cell count, which a run with ``--record`` renews. The
+frozen-outline tile has had no whole run.

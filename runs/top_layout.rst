@@ -1095,3 +1095,86 @@ was widened. The what-if of the mesh's share in section 15.5 ran OpenROAD's drop
 analysis on the final database of commit 730e3e1 with that sign-off
 run's instance powers and bump points and lowered layer resistances; it
 is a probe, not a check, and no other variant of the grid was analysed.
+
+17. Layout of the Repaired RTL
+==============================
+
+The RTL of commits 6ec9bb0 (MBIST start and status) and ddeeeed (the
+tile's load tree) was laid out at both levels. The top's netlist gains 23
+tck flops; synthesis gave 81,058 cells (80,848 before). The repaired tile
+has about 660 cells more, and its tree builder gave a shorter clock
+insertion: the mean register arrival from the tile's clk pin fell from
+165.3 ps to 153.2 ps at SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Global route overflow (tracks)
+     - Router violations
+     - Repair stage, routed setup / hold
+     - Final report, setup at SS
+   * - Derived tile outline (86.454 x 72.360 um), density 60%
+     - 147, at the pin edges of row banks 6 and 7
+     - 69 (42 shorts on M6); extraction refused the layout
+     - not reached
+     - not reached
+   * - Derived tile outline, density 55% (commit ddeeeed)
+     - 11
+     - 0
+     - +2.2 ps / +4.3 ps
+     - +1.5 ps; flat timing -1.7 ps
+   * - The same, with faster hold padding on input paths (trial)
+     - 11
+     - 0
+     - +2.7 ps / +4.2 ps
+     - +1.9 ps; flat timing -1.0 ps
+   * - Frozen tile outline, density 55%, faster hold padding
+     - 283, in the bank channels at x 185 and 240 um
+     - 0
+     - -47.5 ps / +1.0 ps
+     - -48.3 ps
+   * - Frozen tile outline, density 60% (commit ac3abc2)
+     - 162
+     - 0
+     - -18.2 ps / +0.5 ps
+     - -18.8 ps (per-corner session), hold +0.5 ps at FF
+
+With the derived outline the tile failed the specification's die area of
+at most 6,171 um2 (6,255.8 um2) in a whole run of its sign-off, which
+otherwise passed every check but the record of its synthesized cell
+count; commit bbe202e keeps the frozen outline. In that whole run and the
+top's ir group beside it, the top's drop read 1.75% on VDD and 1.67% on
+VSS, and its power 529.61 mW.
+
+Two further router calls on the 69 violations of the first layout, and a
+rip-up and reroute of its 88 nets with violations, each ended with 37 to
+75. At a density of 55% the channel cells spread out and the route
+closed, but the same density with the frozen tile put 283 tracks of
+overflow into other channels; the overflow does not follow the density
+one way (329 tracks at 50% with the derived outline).
+
+On the frozen-outline layouts the tree step's trunk delays leave the
+tiles' registers 20.4 ps after the top's on routed wires, and the repair
+stage balances them with a buffer ahead of the register tap that moves
+every top register by 24.3 ps. The setup repair that follows changes
+1,845 cells, routed setup falls to -67.4 ps, and the later rounds bring
+it back to -18.2 ps only, on 34 endpoints that still miss. With the
+derived outline the same stage needed only a smaller trunk buffer (13.7
+ps) and closed.
+
+Flat timing on the layout of commit ddeeeed failed by 1.7 ps at SS on
+seven row stream input paths, all into LVT entry registers. Its budget
+reference is a tile register (``u_tile_2``, late arrival 562.8 ps), whose
+late arrival is 3.1 ps after that of the register the flow's report takes
+(559.7 ps); the repair stage, with its own reference, read these paths at
++2.2 ps and could not raise them, because the hold padding on the pin net
+serves a sibling entry that needs it. Replacing each padding buffer on a
+near-critical input path by the faster delay cell that keeps hold (158
+buffers) raised flat timing to -1.0 ps on other paths; a setup aim of 8
+ps instead of 5 ps made it -3.6 ps. Neither is in the flow.
+
+Not done: no whole sign-off of the top on any layout of the repaired RTL,
+and no flat timing, clock check or power-virus ratio on the frozen-outline
+layouts. A finer balance of the tiles' and the top's clock arrival (the
+tree step's trunk delays come in steps of about 22 ps) is the next step.

@@ -14,6 +14,24 @@ is placed 8 times as `u_tile_0` to `u_tile_7`.
 
 ## Status
 
+The head of this repository holds repaired RTL that is not signed off.
+Three faults at the ports were repaired: a start request during a running
+MBIST test started a second test, MBIST_STATUS read the previous result
+while a request waited for an open batch, and a status capture could pair
+done with fail bits already cleared (the MBIST controller and TAP, commit
+6ec9bb0), and the tile's load tree left out a group of four engines for two
+cycles after writing one of them (commit ddeeeed). Each has a test that
+fails on the earlier RTL and passes on the repaired one (runs/ record
+'Testbench, mutants and equivalence', section 8), and the documents
+describe the repaired behaviour. The repaired tile is laid out in the
+frozen outline and closes (setup +9.0 ps, hold +4.0 ps at the flow's final
+report, 69.0% utilization). The repaired top does not close yet: its
+final report misses setup by 18.8 ps at SS, after the tile's shorter clock
+insertion upset the balance of the tiles' and the top's clock arrival
+(runs/ record 'Top layout to GDS', section 17). The repaired RTL has had no
+whole sign-off run; `signoff/pending` lists what is open. The figures
+below are release 1.1's, from its RTL.
+
 Release 1.1 (commit 5910898) is the design's signed-off release: one `make
 signoff` from a clean checkout of it, with an empty build folder, gave
 SIGNOFF PASS for the tile `lpm_tile` (27 checks) and the top `lpm_top` (29
@@ -76,12 +94,15 @@ SRAMs' share of power.
 
 The RTL was frozen at commit a0f5bd6, and the outline with it. From then on
 an RTL change needs a reason from a report, a review or a failing test,
-recorded in `runs/`. The one change since is commit 57e678e (the crossbar's
-half selects, the result pad, the registered tag successor and the tiles'
-idle samples), whose reasons are in runs/ record 'Placement', section 4.
-It leaves the outline, the flop count's chain count and every port as
-they were. Later RTL edits changed only assertions (held off until the
-first reset), and left the synthesized netlists byte for byte the same.
+recorded in `runs/`. Commit 57e678e (the crossbar's half selects, the
+result pad, the registered tag successor and the tiles' idle samples) has
+its reasons in runs/ record 'Placement', section 4. Commits 6ec9bb0 (MBIST
+start, done and the TAP's status registers) and ddeeeed (the tile's load
+tree) repair faults shown by failing tests (runs/ record 'Testbench,
+mutants and equivalence', section 8); they add 23 tck flops at the top and
+about 660 cells and 44 flops in each tile, and keep every port, the chain
+counts and the outline, which the tile's floorplan now holds as a setting
+(258 rows of 1,551 sites). Other RTL edits changed only assertions.
 
 | Level | Die (um) | Core (um) | Final figures | Scan chains |
 |---|---|---|---|---|
@@ -112,8 +133,21 @@ and repairs again until setup keeps half its aim, and it gives a clock
 buffer of its own to no register behind a data input (runs/ record 'Top
 layout to GDS', sections 15 and 15.5).
 
-Open: nothing; the pending list `signoff/pending` has no row left and
-is removed. Weaknesses that stand in release 1.1, each within its limit:
+Open, for the repaired RTL at the head (rows of `signoff/pending`): the
+top's layout misses setup by 18.8 ps at SS in the flow's final report
+(`route_setup_top`), so no whole sign-off run (`lpm_top:slack`) and no flat
+timing run (`flat_timing`) were made on it. Three top layouts were tried
+(runs/ record 'Top layout to GDS', section 17): at a placement density of
+55% the top closed at +1.5 ps with the tile's larger derived outline, which
+failed the tile's die area (6,255.8 against 6,171 um2) and flat timing
+(-1.7 ps, and -1.0 ps with faster hold padding on the input paths); with
+the frozen tile outline it ended at -47.5 ps at 55% and -18.2 ps at 60% on
+routed wires. The tile's whole run on the larger outline passed every
+check but that goal and the record of its synthesized cell count. The
+flow holds no ECO script or patch tied to one layout: the repair stage
+(`flow/top/eco.tcl`) runs on every routed top.
+
+Weaknesses that stand in release 1.1, each within its limit:
 
 - The top's static IR drop on VDD is 1.7921% against 1.8% (0.06 mV to
   spare, at `u_tile_6`'s supply node, as in release 1.0), and on VSS
@@ -175,13 +209,15 @@ gates, the equivalence
 proofs, the chain check, the scan shift through every chain, the
 four-state reset check, the Vt share and utilization checks, and the
 sign-off command's function checks (design rules, the twelve testbench
-runs, mutants, coverage) at both levels. `make signoff` builds every level
+runs, mutants, coverage) at both levels, and the two probe runs
+(`make bench-probes`). `make signoff` builds every level
 to GDS and runs the whole sign-off of the tile, then of the top, and the
 project's own checks, four at a time. Other targets:
 
 | Target | Does |
 |---|---|
-| `make bench` | builds the testbench in Verilator and runs every run |
+| `make bench` | builds the testbench in Verilator and runs every run, the probe runs among them |
+| `make bench-probes` | the probe runs `tile_load` and `crossing`, built apart with the tile-port monitor and a model of the MBIST status synchronizer; RTL only |
 | `make tile-place`, `make top-place` | synthesis, floorplan and placement of a level |
 | `make tile-final`, `make top-final` | clock tree, routing and final database of a level |
 | `make top-eco` | the top's repair stage on its routed database |
