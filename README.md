@@ -26,9 +26,9 @@ fails on the earlier RTL and passes on the repaired one (runs/ record
 describe the repaired behaviour. The repaired tile is laid out in the
 frozen outline and closes (setup +9.0 ps, hold +4.0 ps at the flow's final
 report, 69.0% utilization). The repaired top does not close yet: its
-final report misses setup by 18.8 ps at SS, after the tile's shorter clock
-insertion upset the balance of the tiles' and the top's clock arrival
-(runs/ record 'Top layout to GDS', section 17). The repaired RTL has had no
+final report misses setup by 18.8 ps at SS on the dispatcher's entry
+state, the writer's checks and input FIFO entries, which the repair stage
+does not bring back (runs/ record 'Top layout to GDS', section 17). The repaired RTL has had no
 whole sign-off run; `signoff/pending` lists what is open. The figures
 below are release 1.1's, from its RTL.
 
