@@ -646,7 +646,7 @@ Every ``clk`` flop is on a chain except the reset synchronizers', and no
      - 42
    * - Chain c of ``u_tile_t``
      - index 42 + 11t + c
-     - 434 or 435
+     - 438 or 439
      - 8 x 11
 
 The chains shift at up to 200 MHz on ``clk`` with ``test_mode`` 1 and
